@@ -1,0 +1,609 @@
+Arugula-BSEG specification
+==========================
+
+Arugula-BSEG is the per-flow burst segmenter of the traffic-analytics switch,
+one block per 400G pipeline and sixteen per switch. It watches the packets of
+1,024 monitored flows and cuts each flow's stream into bursts. A burst ends
+when the gap since the flow's last packet is larger than the threshold of the
+packet's traffic class. For every flow we keep a state word, append every
+closed burst to a four-deep ring for that flow, and count closed bursts in
+log2-binned histograms per class. A collector reads a flow's state and ring on
+request, and software sets thresholds and reads histograms over AXI4-Lite.
+
+The block is one flat level with top module ``bseg``, hardened on ASAP7 with
+metal layers M1 to M7 only. The core clock runs at 900 MHz at the SS corner
+(0.63 V, 100 C). It holds about 50,000 placed cells and 11 SRAM macros, and it
+is built at full size from its first synthesis. What is seen at the ports and
+registers, including the exact burst rule, is specified in the interface
+specification. This document is the plan of the implementation.
+
+Units
+-----
+
+A packet enters at the west edge, is steered by bank into a queue, and is
+processed by the update lane of its bank. Closed bursts go east to the burst
+lists and to the histograms. The bank of a flow is ``flow[1:0]`` and its
+bank-local index is ``flow[9:2]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress
+     - ``bseg_ingress``
+     - Registers ``md_data`` next to the west pins, steers each packet into
+       its bank's queue or straight to an idle lane, and drives ``md_ready``.
+   * - Bank queue (4)
+     - ``bseg_queue``
+     - FIFO of ``QUEUE_DEPTH`` + 4 packets for one bank, built from flops with
+       one clock gate per entry.
+   * - Update lane (4)
+     - ``bseg_lane``
+     - Reads the flow's state, compares the gap, accumulates or closes, and
+       writes the state back, on the bank's own flow-state macro.
+   * - List writer
+     - ``bseg_list``
+     - Carries closed-burst records to the two list pairs and reads rings for
+       the collector.
+   * - Histogram unit
+     - ``bseg_hist``
+     - Bins each closed burst, increments three 64-bit counters, and answers
+       histogram reads from the register block.
+   * - Collector
+     - ``bseg_collector``
+     - Takes ``col_req_flow``, gathers state and ring, and sends five 128-bit
+       beats.
+   * - Register block
+     - ``bseg_csr``
+     - AXI4-Lite slave on ``axi_clk`` holding enables, thresholds, status and
+       the histogram window.
+   * - Wrappers
+     - ``flow_state_ram``, ``burst_list_ram``, ``histogram_ram``,
+       ``clock_gate``, ``reset_sync``
+     - The only places that name kit macros or cells.
+
+Every port is registered next to its pins, and every unit boundary and macro
+output is registered. Long wires get one pipeline register per
+crossing, and these registers are counted in the latency budgets below.
+
+Lane pipeline
+-------------
+
+A flow-state macro is single-ported, so a bank can read once and write once
+every two cycles. We call these two cycles a lane slot. A free-running phase
+bit, cleared by the core reset, gives banks 0 and 2 their read cycle when the
+phase is 0 and banks 1 and 3 when it is 1. The other cycle of each slot is the
+bank's write cycle. The table follows one packet issued in cycle t and the next
+packet of the same bank, issued in t+2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Cycle
+     - Flow-state macro of the bank
+     - Packet issued in t
+     - Record path and next packet
+   * - t
+     - Samples the read address of the packet at the end of the cycle.
+     - Issue from the queue head or the ingress register. The class threshold
+       and ``seg_en`` are looked up.
+     -
+   * - t+1
+     - Write cycle. Stores the state of the packet issued in t-2.
+     - Read data is registered in ``rd_q``. The flow match with the previous
+       packet of the bank is registered.
+     -
+   * - t+2
+     - Samples the read address of the next packet.
+     - Compute cycle: bypass select, gap compare and close select. The new
+       state and any closed record are registered.
+     - Next packet issues.
+   * - t+3
+     - Write cycle. Stores the new state of the packet.
+     -
+     - Record pipeline register 1. Next packet's read data in ``rd_q``.
+   * - t+4
+     -
+     -
+     - Record pipeline register 2. Next packet computes, taking the state
+       from the result register when its flow matches.
+   * - t+5
+     -
+     -
+     - The list macro samples the record at the end of the cycle.
+
+The next packet reads the macro in t+2, one cycle before the write of t+3, so
+it can see a stale word. When its flow equals the previous packet's flow, it
+takes the state from the result register instead. A packet issued in t+4 reads
+after the write of t+3, so one level of bypass is enough. The flow match is
+registered in t+1 to keep the compare out of the compute cycle.
+
+The compute cycle is the binding path of the block. The gap is
+``ts - last`` modulo 2^32 compared unsigned with the threshold. To keep this
+within the cycle, the threshold is looked up at issue, and the compare
+``ts - last - threshold`` is computed as a three-operand sum for both values of
+the borrow of ``ts - last``, with the borrow itself computed beside it and
+selected last. The compare, the overflow tests and the close select are
+computed for both bypass sources (``rd_q`` and the result register) in
+parallel, and the registered flow match picks one late. The byte and packet
+adders are not on this path.
+
+Record latency
+--------------
+
+Closed records travel from the lane channel across the middle of the block to
+the list macros, so the record path has two pipeline registers after the
+lane's record register. The list macro samples the record at the end of t+5,
+so a record takes six cycles from issue. This latency is fixed and holds for
+every record.
+
+Pair p of list macros holds banks 2p and 2p+1, at address
+{``bank[0]``, bank-local index, ring slot} (11 bits). The two banks of a pair
+read in opposite phases, so their records reach the pair in opposite cycles,
+and each pair takes at most one write a cycle without arbitration.
+
+Acceptance is the ``md`` handshake in cycle a. The packet is in the ingress
+register in a+1. If its bank's queue is empty and no collector operation is
+ahead of it, it issues straight from the ingress register in the bank's next
+read cycle, which is a+1 or a+2. The record is therefore sampled by the list
+macro at the end of a+6 or a+7, seven cycles after acceptance at most, against
+the limit of 8. A packet that waits in its queue is contended, and its record
+still follows its issue by the fixed six cycles.
+
+Queues
+------
+
+A bank takes one packet per lane slot, which is one every two cycles. The
+block sustains one packet per cycle when flows spread over the banks, and each
+queue absorbs a run of packets to a single bank at full rate.
+
+Consider a run of 2 x ``QUEUE_DEPTH`` packets to one bank at one per cycle,
+starting with empty queues. During the run the bank issues one packet per slot,
+so when the last packet arrives about half the run, ``QUEUE_DEPTH`` packets,
+still waits. Counting cycle by cycle in both phases gives a peak occupancy of
+exactly ``QUEUE_DEPTH`` entries. A collector operation on the same bank takes
+four lane slots in which no packet of that bank issues (see Collector), and if
+it starts at any offset in the run the peak rises by four. Each queue therefore
+holds ``QUEUE_DEPTH`` + 4 entries. The four spill entries cover one collector
+operation per run. A second operation on the bank cannot start within the run,
+because a request has to wait for an empty queue or for 16 lane slots, and the
+collector holds only one request.
+
+``md_ready`` is a register, so it falls one cycle ahead of need. Because a
+packet's flow is unknown until it is accepted, ``md_ready`` falls when any
+queue could be unable to take the next packet.
+
+Histograms
+----------
+
+Two lanes share each phase, so up to two records close in one cycle.
+Sustained closes can reach one per cycle, for example 1,024 flows in rotation
+with a short threshold close a burst on every packet. A read-increment-write
+of a histogram macro per close would occupy its read port in every cycle and
+leave no bounded slot for AXI reads.
+
+We keep the low four bits of every counter in flops (3 x 64 x 4 = 768 flops)
+and touch the macro word only when the low bits carry. The flops take two
+increments a cycle, including two in one bin. A bin carries once in sixteen of
+its own increments, so each macro sees at most one carry per eight cycles on
+average, leaving at least seven of eight read cycles free. Pending carries are
+held per bin, with room for a bin that carries again before its flush. An AXI
+read takes the macro's read port ahead of the carries. A carry is read, added
+and written back two cycles later, with forwarding when the same bin carries
+again in that window. The answer to an AXI read is the macro word plus any
+pending or in-flight carry of that bin, joined with the flop bits, so a read
+never misses a flushed carry. Histogram updates never stall a lane.
+
+Each histogram macro holds 8 classes x 8 bins of 64-bit counters at address
+{class, bin}. Bits 63:4 of a counter are in the macro word and bits 3:0 in
+flops.
+
+Collector
+---------
+
+A collector request takes its bank's lane at the first slot in which no
+packet of that bank is ready to issue, or after it has waited 16 lane slots,
+and then holds the lane for four consecutive slots. In the first slot it reads
+the flow's state word through the lane's bypass, so it sees a packet of the
+same flow issued in the slot before. In the list cycle of each of the four
+slots (issue cycle + 5) it reads one ring entry. These are exactly the list
+cycles that the bank's own records would use, so the collector never delays a
+record write, and it sees every record closed by packets issued before it.
+
+With this rule a busy bank loses at most four slots in every twenty to the
+collector, keeping at least 80% of its slots for packets, and a request waits
+at most 16 slots. The response leaves through a buffer that holds one whole
+five-beat response, and ``col_req_ready`` is high only when that buffer is
+empty.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 32 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Pins
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - Flow state, one per bank, 256 words of 128 bits
+     - Left edge, M4
+   * - ``fakeram7_2048x39``
+     - 4
+     - 20.33 x 166.6
+     - Burst lists, two pairs, each pair 2048 words of 78 bits
+     - Left edge, M4
+   * - ``fakeregfile_64x64``
+     - 3
+     - 8.36 x 28.0
+     - Histograms of size, packets and duration, 1R1W
+     - Left edge, M4
+
+Every macro clock pin is on ``core_clk``. The kit's simulation models OR the
+write data into the stored word, and the model of ``fakeregfile_64x64`` has
+the wrong ports. We therefore simulate with plain-write models of all three,
+under the kit's module and port names. A write replaces the word (the
+register file honours its bit mask), and a read in the same cycle as a write to
+the same address returns the old word. The list macros are never cleared, so
+ring entries are only meaningful below the fill count of their flow.
+
+After a core reset the lanes write zero to all 256 state words of their macros
+and the histogram unit writes zero to its 64 words of each histogram macro.
+Ports stay closed until this is done.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``core_clk``
+     - 1.111 ns
+     - 10 ns
+     - Every unit except the register block, and every macro.
+   * - ``axi_clk``
+     - 2.222 ns
+     - 10 ns
+     - Register block only. Divided by two outside the block, with a rising
+       edge on every other rising edge of ``core_clk``.
+
+The two clocks have a fixed phase relation, so the paths between them are
+ordinary timed paths of one ``core_clk`` period and need no synchronizers. The
+register block's outputs (thresholds, ``seg_en``, ``hist_en``) are registers
+on ``axi_clk`` that the core reads directly. A signal from the core to the
+register block is held for at least two core cycles so that an ``axi_clk``
+edge samples it. A histogram read is passed to the core as a toggle with a
+tag, detected by edge once on the core side, and answered after a fixed
+latency with the same tag. The register block takes only the answer whose tag
+matches its outstanding read. The clock pins can arrive with some skew
+between them, which the integration notes bound. We add that limit to the
+setup and hold uncertainty of every path between the two clocks.
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each passes
+through a two-stage ``reset_sync`` of plain flops with asynchronous clear,
+because no ASAP7 scan flop has an asynchronous reset. The synchronizer output
+``rst_n_sync`` goes low at once when the pin falls and forces every ready and
+valid output of that domain's ports low. One more register on the domain's
+clock turns it into the synchronous reset that clears the domain's flops on
+the following edge. No handshake can therefore complete while its logic is in
+reset. After the pin rises, ``rst_n_sync`` rises on the second edge and the
+synchronous reset ends one edge later.
+
+A reset of the core domain alone clears flow state, ring fill counts,
+histograms, queues and the collector, and restarts the phase bit. Packets that
+are queued or in the lane are lost, and a collector response is cut short
+without ``col_tlast``. The core then initializes its macros, during which
+``md_ready`` and ``col_req_ready`` stay low and histogram reads answer SLVERR.
+Thresholds and enables are kept, and the register block goes on answering.
+After the core reset the core side of the histogram read handshake loads the
+current toggle, so it sees no false request.
+
+A reset of the AXI domain alone returns enables and thresholds to their reset
+values while traffic goes on, and drops the outstanding AXI transactions,
+whose master must be reset with it. The AXI domain's synchronous reset also
+clears the core side of the histogram read handshake, so an answer pending in
+the core is never given to a later read. Flow state and histograms are kept.
+
+The minimum length of each reset is set by the last thing it has to clear
+while the pin is still low. Counting rising edges of ``core_clk`` after the pin
+falls, the table gives the core reset's sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Core reset step
+     - ``core_clk`` edge
+   * - ``md_ready``, ``col_req_ready`` and ``col_tvalid`` forced low
+     - at once
+   * - Synchronous reset register set
+     - 1
+   * - Core flops cleared, macro enables and ``core_ready`` low
+     - 2
+   * - Last macro access launched before the clear has been sampled, macros
+       idle
+     - 3
+   * - ``core_ready`` low sampled by the next ``axi_clk`` edge, which comes at
+       most two ``core_clk`` edges after the clear
+     - 4
+
+So ``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles. The AXI
+reset sets its synchronous reset register at the first ``axi_clk`` edge and
+clears the register block at the second. The core side of the handshake samples
+the AXI reset register at the first ``core_clk`` edge after the first
+``axi_clk`` edge, which is no later than the second ``axi_clk`` edge. So
+``axi_rst_n`` must stay low for at least 2 ``axi_clk`` cycles, which is also 4
+``core_clk`` cycles. Both lengths assume running clocks.
+
+Test modes
+----------
+
+The modes are ``func`` and ``shift``. Every flop except the two reset
+synchronizers is a scan flop (ASAP7 SDFH, which has only a QN output, so the
+chains invert). There are eight chains. Chains 0 to 6 are on ``core_clk`` and
+chain 7 is on ``axi_clk``. They are stitched by placement after global
+placement, with lengths balanced within a clock domain. ``scan_en`` drives the
+test enable of every ``clock_gate``. The scan ports stand in the RTL with
+``scan_out`` tied low, and the flow connects the chains.
+
+Floorplan
+---------
+
+The floorplan follows the data from west to east. Pin edges are fixed:
+metadata on the west, collector on the east, AXI4-Lite, clocks, resets and
+scan on the south. A 25 x 25 um square at the northeast corner is kept free of
+cells and of routing on M1 to M4 for the chip's process and thermal monitor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Column, west to east
+     - Width (um)
+     - Contents
+   * - Ingress and queues
+     - 20
+     - Against the west pins. The 64 queue entries dominate.
+   * - Flow-state macros of banks 0 and 1
+     - 16.7
+     - Stacked, mirrored (MY) so that their pins face east.
+   * - Lane channel
+     - 25
+     - All four lanes, beside the pins of their macros.
+   * - Flow-state macros of banks 2 and 3, histogram macros
+     - 25.1
+     - Flow-state macros stacked, R0, pins west into the lane channel. The
+       histogram macros stand at their back, MY, pins east.
+   * - Middle region
+     - about 30
+     - Histogram unit, record pipeline, collector gather logic, and the
+       register block at its south end by the AXI pins.
+   * - List macros 0 and 1
+     - 40.7
+     - Back to back. Macro 0 faces west into the middle region (R0), macro 1
+       faces east into the list channel (MY).
+   * - List channel
+     - about 18
+     - Record pipeline and ring read registers of the two macros facing it.
+   * - List macros 2 and 3
+     - 40.7
+     - Back to back. Macro 2 faces west into the list channel (R0), macro 3
+       faces east into the east strip (MY).
+   * - East strip
+     - 25 + halo
+     - Collector output registers and pins, below the keep-out.
+
+Macro halos are 2 um and leave pin access on each pin edge. Soft blockages
+keep the placer out of narrow channel mouths. The widths add up to about
+257 um with the halos, which is the planned width below. The list macros are
+166.6 um tall against a core about 197 um high, so the strips above and below
+the centred list macros are about 15 um each, too low for a histogram macro (28 um). If the width
+budget does not close at the real cell area the channels are reworked, and no
+macro is moved into those strips.
+
+The east-facing list macro sits flush with the south edge of the core. Its
+pins reach 164.7 um from its base, while the keep-out begins 25 um below the
+top, at about 172 um for the planned height, so every pin of that macro keeps
+clear of the keep-out. The floorplan script checks the column widths, the
+keep-out clearance of every pin edge and the macro orientations.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south edge and drives one tree for the core flops,
+the clock gates and the 11 macros. ``axi_clk`` drives a small tree for the
+register block at the south end of the middle region. The macros' hold time is
+50 ps in the abstract model (55 ps with derating). With 8 ps hold uncertainty
+against 29 to 40 ps of flop clock-to-output at FF, a normal tree would need two
+or three hold buffers on each of about 1,000 macro inputs. We instead tap the
+macro clock pins about 40 ps early on the tree, which the setup slack into the
+macros allows, and which also gives the macro read path 40 ps more.
+
+Size and outline
+----------------
+
+Queue depth moves the size more than anything else. ``QUEUE_DEPTH`` may lie
+between 8 and 16, and it is set after the first synthesis to bring the placed
+cell count nearest 50,000. Placed cells are counted as the sign-off figure
+counts them, without fill, decap or tap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Flops by unit, ``QUEUE_DEPTH`` = 12
+     - Flops
+   * - Ingress
+     - 70
+   * - Queues, 4 x 16 entries x 57 bits
+     - 3,650
+   * - Lanes
+     - 2,200
+   * - Histogram low bits
+     - 770
+   * - Histogram carries, list writer and record pipeline
+     - 1,000
+   * - Collector, including the five-beat buffer
+     - 900
+   * - Register block
+     - 450
+   * - Total
+     - about 9,000
+
+A queue entry holds the timestamp, bank-local index, length and class
+(57 bits) and costs about 500 placed cells with its share of read
+multiplexing, write enables and buffering. The placed count is then
+N(D) = N(12) + 2,000 x (D - 12) for a depth D, since each step of depth adds
+one entry to each of the four queues. Our estimate of N(12) is about 50,000.
+After the first synthesis the depth is chosen as
+D = 12 + round((50,000 - N(12)) / 2,000), limited to 8 to 16. If no depth in
+that range comes near 50,000, this section corrects the planned size instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Netlist
+     - Placed cells
+     - ``QUEUE_DEPTH``
+   * - Estimate
+     - about 50,000
+     - 12
+   * - First synthesis, ``QUEUE_DEPTH`` = 12
+     - not yet run
+     - 12 (planned)
+
+No synthesis has been run yet, so ``QUEUE_DEPTH`` stays at the planned 12.
+
+The macros take 19,868 um2. About 9,000 scan flops at 0.36 um2 take about
+3,300 um2, and about 41,000 other cells at about 0.09 um2 take 3,700 um2, so we
+expect 6,000 to 8,000 um2 of cells. Utilization counts cells and macros over
+the core, as the floorplan sets it from the scan netlist, and the final figure
+is reported beside it. At 53% the core area is (19,868 + cell area) / 0.53,
+about 48,800 to 52,600 um2. A rectangle 1.3 times as wide as tall then
+measures sqrt(1.3 x area) by sqrt(area / 1.3), about 257 x 197 um for 7,000
+um2 of cells. The outline is fixed at RTL freeze from the scan netlist of that
+day.
+
+Timing budget
+-------------
+
+The binding path is the lane compute cycle from ``rd_q`` or the result
+register to the result and record registers. At SS the budget is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - ``core_clk`` period
+     - 1,111
+   * - Setup uncertainty
+     - -30
+   * - Clock-to-output of an LVT scan flop
+     - about -80
+   * - Setup time of the capturing flop
+     - about -35
+   * - Left for logic and wire before derating
+     - 966
+   * - Logic and wire after 5% OCV (966 / 1.05)
+     - about 920
+
+Within the 920 ps the three-operand compare is the longest part, at about
+350 ps with its borrow select. The fanout of the registered flow match and of
+the close select into the 128-bit state register take most of the rest. This
+allocation is checked by synthesis and by the routed timing at SS.
+
+The macro read into ``rd_q`` takes 218 ps in the abstract model, 240 ps with
+10% derating, which is an estimate because the macros carry no characterized
+timing. It uses about a third of the cycle. The paths into the macros carry
+the abstract model's 50 ps setup time, and they give up about 40 ps to the
+early macro clock. Synthesis uses LVT and RVT freely and SLVT only where a
+path needs it, within 32% of cells.
+
+Hold is checked at FF with 8 ps uncertainty. Paths between ``core_clk`` and
+``axi_clk`` carry the skew allowance in addition (see Clocks and resets).
+
+Power grid
+----------
+
+The grid has M1 and M2 follow-pin rails, M5 vertical straps, M6 horizontal
+straps and M7 vertical straps. The M5 straps run over the macros too and reach
+their M4 supply pins. M5 stays at no less than the kit's stock density of
+0.12 um straps at a 5.4 um pitch per net. The block's supply pins are its M7
+straps, and the chip connects along every one of them.
+
+The grid is sized for the static drop limit of 3% per rail, which is 21 mV at
+0.7 V. The load is the macro power at full load, 34 mW (four list macros at
+4 mW, four flow-state macros at 3 mW, three histogram macros at 2 mW), plus
+20 to 35 mW of cells under the sustained workload, so up to 69 mW or 99 mA.
+The macro figures are estimates, since the macros carry no characterized power.
+The planned straps are M6 at 0.288 um with a 5.4 um pitch per net and M7 at
+0.544 um with a 10.8 um pitch per net. The table estimates the drop at a hot
+spot of three times the average cell current density, with the sources along
+the M7 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Stage
+     - Estimated drop (mV)
+   * - M1 and M2 rails between M5 straps
+     - 0.3
+   * - Via stacks from M2 to M5
+     - 0.8
+   * - M5 straps between M6 straps
+     - 0.4
+   * - M6 straps between M7 straps
+     - 0.5
+   * - Total, against a limit of 21
+     - about 2
+
+The margin is large only because the chip feeds every M7 strap along its
+length. If the straps were fed only at their two ends, the drop along an M7 strap of
+about 197 um would reach about 75 mV at the average current density, more than
+three times the limit. This is why the supply connection is an integration
+rule. The sign-off ir check measures the drop on the final database.
+
+A strap of width w blocks every track whose centre lies within w plus, on each
+side, the spacing and half a wire width. So an M6 strap of 0.288 um blocks 6 tracks of 0.064 um and
+an M7 strap of 0.544 um blocks 10. With a VDD and a VSS strap per pitch the
+planned grid takes about 14% of the M6 tracks and 12% of the M7 tracks, within
+the limit of 30% on each layer. The per-layer track table is reported from the
+final database.
+
+Verification
+------------
+
+A transaction-level reference model in SystemVerilog and a self-checking
+testbench, both written from the interface specification, check the RTL and
+the netlists. The testbench runs, selected by ``+test``, are ``workload``
+(sustained traffic over all banks, printing the figure
+``packets_per_kilocycle`` and giving the activity for power), ``single_bank``,
+``edges``, ``collector``, ``axi`` and ``resets``.
+
+The RTL carries latency assertions: a record is written exactly six cycles
+after its packet's issue, an uncontended packet issues within two cycles of
+acceptance, consecutive packets of one flow take the bypass, and no handshake
+completes while the core is in reset or initializing. An obligation that is
+still pending is judged under the weak view at a reset of its own domain and
+under the strong view at the end of a run, after the testbench has drained the
+traffic, following "Temporal Reasoning on Incomplete Paths", section 2. An
+obligation that spans both domains, such as an AXI histogram read, stays strong
+at a core reset.
