@@ -161,6 +161,14 @@ module bseg_collector (
   always_ff @(posedge clk) begin
     if (beat_load) begin
       send_data <= (beat_pointer == 3'd0) ? {29'd0, state_beat} : {50'd0, record_beat[beat_pointer[1:0] - 2'd1]};
+    end
+  end
+
+  // The last-beat flags are control outputs, so they are cleared by reset and never unknown.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_last <= 1'b0;
+    end else if (beat_load) begin
       send_last <= beat_pointer == 3'd4;
     end
   end
@@ -193,11 +201,23 @@ module bseg_collector (
   always_ff @(posedge clk) begin
     if (out_advance) begin
       col_tdata <= skid_valid ? skid_data : send_data;
-      col_tlast <= skid_valid ? skid_last : send_last;
     end
     if (!skid_valid && !out_advance) begin
       skid_data <= send_data;
-      skid_last <= send_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col_tlast <= 1'b0;
+      skid_last <= 1'b0;
+    end else begin
+      if (out_advance) begin
+        col_tlast <= skid_valid ? skid_last : send_last;
+      end
+      if (!skid_valid && !out_advance) begin
+        skid_last <= send_last;
+      end
     end
   end
 
