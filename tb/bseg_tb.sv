@@ -171,6 +171,8 @@ module bseg_tb;
   // collector request source, -1 for an idle cycle
   int col_req_source[$];
   int tready_percent = 100;
+  int response_limit = 64;
+  longint unsigned slowest_response = 0;
 
   always @(posedge core_clk) begin
     int flow;
@@ -312,8 +314,11 @@ module bseg_tb;
           beat_count = 0;
           responses++;
           if (request_cycles.size() > 0) begin
-            if (!tready_dropped && cycle > request_cycles[0] + 64)
-              fail($sformatf("response took %0d cycles with col_tready high", cycle - request_cycles[0]));
+            if (!tready_dropped && cycle - request_cycles[0] > slowest_response)
+              slowest_response = cycle - request_cycles[0];
+            if (!tready_dropped && cycle > request_cycles[0] + longint'(response_limit))
+              fail($sformatf("response took %0d cycles with col_tready high, limit %0d", cycle - request_cycles[0],
+                             response_limit));
             void'(request_cycles.pop_front());
           end
           last_beat_cycle = cycle;
@@ -384,7 +389,7 @@ module bseg_tb;
         item.address = axil_araddr;
         item.cycle = cycle;
         item.core_resets = core_resets;
-        item.core_in_reset = !core_rst_n && last_ready_cycle + 2 < cycle;
+        item.core_in_reset = !core_rst_n;
         read_pending.push_back(item);
         -> read_accepted;
       end
@@ -491,7 +496,7 @@ module bseg_tb;
       fail($sformatf("read of %h answered %b", item.address, axil_rresp));
     if (item.address == ADDR_STATUS) begin
       expect_ready = item.core_resets == core_resets && last_busy_cycle + 8 < item.cycle;
-      expect_busy = last_ready_cycle + 8 < item.cycle;
+      expect_busy = item.core_in_reset || last_ready_cycle + 8 < item.cycle;
       if (expect_ready && axil_rdata !== 32'h1)
         fail($sformatf("STATUS reads %h with the core ready", axil_rdata));
       if (expect_busy && axil_rdata !== 32'h0)
@@ -942,14 +947,18 @@ module bseg_tb;
 
     run_length = 2 * queue_depth;
     timestamp = $urandom;
+    // Offset -1 sends no request. Offsets below it send the request up to 12 cycles ahead of the
+    // run, so the collector holds the lane while the run starts.
     for (int phase = 0; phase < 2; phase++) begin
-      for (int offset = -1; offset <= run_length; offset++) begin
-        for (int bank = 0; bank < 4; bank += 3) begin
-          if (offset >= 0 && bank != 0)
-            continue;
+      for (int offset = -14; offset <= run_length; offset++) begin
+        for (int bank = 0; bank < 4; bank++) begin
           wait_md_idle();
           wait_collector_idle();
           wait_cycles(40);
+          if (offset < -1) begin
+            col_req_source.push_back({$urandom_range(7), 2'(bank)});
+            wait_cycles(-2 - offset);
+          end
           while (cycle % 2 != longint'(phase))
             @(negedge core_clk);
           accept_log.delete();
@@ -975,10 +984,8 @@ module bseg_tb;
       end
     end
     drain();
-    for (int flow = 0; flow < 8; flow++) begin
-      collect(flow * 4);
-      collect(flow * 4 + 3);
-    end
+    for (int flow = 0; flow < 32; flow++)
+      collect(flow);
     check_histograms();
   endtask
 
@@ -1067,24 +1074,25 @@ module bseg_tb;
     for (int flow = 1; flow < 13; flow++)
       collect(flow);
 
-    // bin edges of every histogram, one flow per bank
+    // bin edges of every histogram, each histogram in turn on every bank so both record slots bin them
     timestamp = 32'h4000_0000;
-    edges = '{127, 128, 255, 256, 511, 512, 1023, 1024, 2047, 2048, 4095, 4096, 8191, 8192, 262143, 0};
     edge_classes = '{1, 2, 4, 6};
-    foreach (edges[i])
-      edge_burst(10'd16, timestamp, 3'(edge_classes[i % 4]), (edges[i] + 16382) / 16383 + 1, edges[i], 0);
-    edges = '{1, 2, 3, 4, 7, 8, 15, 16, 31, 32, 63, 64, 127, 128, 255};
-    foreach (edges[i])
-      edge_burst(10'd17, timestamp, 3'(4 + i % 4), edges[i], edges[i], 0);
-    edges = '{0, 511, 512, 1023, 1024, 2047, 2048, 4095, 4096, 8191, 8192, 16383, 16384, 32767, 32768, 1048575};
-    foreach (edges[i])
-      edge_burst(10'd18, timestamp, 3'(i % 2 == 0 ? 1 : 5), 2, 128, edges[i]);
-    timestamp += 32'h10_0000;
-    send(10'd16, timestamp, 14'd1, 3'd1);
-    send(10'd17, timestamp, 14'd1, 3'd1);
-    send(10'd18, timestamp, 14'd1, 3'd1);
+    for (int shift = 0; shift < 4; shift++) begin
+      edges = '{127, 128, 255, 256, 511, 512, 1023, 1024, 2047, 2048, 4095, 4096, 8191, 8192, 262143, 0};
+      foreach (edges[i])
+        edge_burst(10'(16 + shift), timestamp, 3'(edge_classes[i % 4]), (edges[i] + 16382) / 16383 + 1, edges[i], 0);
+      edges = '{1, 2, 3, 4, 7, 8, 15, 16, 31, 32, 63, 64, 127, 128, 255};
+      foreach (edges[i])
+        edge_burst(10'(16 + (shift + 1) % 4), timestamp, 3'(4 + i % 4), edges[i], edges[i], 0);
+      edges = '{0, 511, 512, 1023, 1024, 2047, 2048, 4095, 4096, 8191, 8192, 16383, 16384, 32767, 32768, 1048575};
+      foreach (edges[i])
+        edge_burst(10'(16 + (shift + 2) % 4), timestamp, 3'(i % 2 == 0 ? 1 : 5), 2, 128, edges[i]);
+      timestamp += 32'h10_0000;
+      for (int flow = 16; flow < 20; flow++)
+        send(10'(flow), timestamp, 14'd1, 3'd1);
+    end
     drain();
-    for (int flow = 16; flow < 19; flow++)
+    for (int flow = 16; flow < 20; flow++)
       collect(flow);
     check_histograms();
   endtask
@@ -1141,37 +1149,61 @@ module bseg_tb;
     drain();
     tready_percent = 100;
 
-    // flood of requests on bank 0 with that bank's traffic at full rate
-    for (int i = 0; i < 64; i++)
-      flood_flows.push_back(i * 4);
-    bank_accepts[0] = 0;
-    for (int i = 0; i < 2400; i++) begin
-      timestamp += 32'($urandom_range(0, 20));
-      send(10'(flood_flows[$urandom_range(63)]), timestamp, random_length(), 3'd0);
-    end
-    start = cycle;
-    longest_low = 0;
-    low_run = 0;
-    fork
-      begin
-        while (md_source.size() > 0) begin
+    // Requests against sparse traffic on each bank. A packet every fourth cycle leaves every other
+    // slot of its lane free, so a request never waits the 16 slots that the 64-cycle bound allows for.
+    response_limit = 64 - 32 + 4;
+    for (int bank = 0; bank < 4; bank++)
+      for (int parity = 0; parity < 2; parity++) begin
+        drain();
+        while (cycle % 2 != longint'(parity))
           @(negedge core_clk);
-          if (col_req_source.size() == 0)
-            col_req_source.push_back(flood_flows[$urandom_range(63)]);
-          low_run = md_valid && !md_ready ? low_run + 1 : 0;
-          if (low_run > longest_low)
-            longest_low = low_run;
+        slowest_response = 0;
+        for (int i = 0; i < 160; i++) begin
+          timestamp += 32'($urandom_range(0, 60));
+          send(10'({8'($urandom_range(15)), 2'(bank)}), timestamp, random_length(), 3'd0);
+          send_idle(3);
         end
+        for (int i = 0; i < 8; i++) begin
+          wait_cycles($urandom_range(30, 60));
+          col_req_source.push_back({$urandom_range(15), 2'(bank)});
+          wait_collector_idle();
+        end
+        $display("sparse traffic on bank %0d: slowest response %0d cycles", bank, slowest_response);
       end
-    join
-    accepted = bank_accepts[0];
-    $display("flood: %0d packets of bank 0 in %0d cycles, md_ready low for up to %0d cycles, %0d responses",
-             accepted, cycle - start, longest_low, responses);
-    if (accepted * 1000 < (cycle - start) * 350)
-      fail($sformatf("bank 0 took %0d packets in %0d cycles under a collector flood", accepted, cycle - start));
-    if (longest_low > 100)
-      fail($sformatf("md_ready low for %0d cycles under a collector flood", longest_low));
     drain();
+    response_limit = 64;
+
+    // flood of requests on each bank with that bank's traffic at full rate
+    for (int bank = 0; bank < 4; bank++) begin
+      flood_flows.delete();
+      for (int i = 0; i < 64; i++)
+        flood_flows.push_back(i * 4 + bank);
+      bank_accepts[bank] = 0;
+      for (int i = 0; i < 1200; i++) begin
+        timestamp += 32'($urandom_range(0, 20));
+        send(10'(flood_flows[$urandom_range(63)]), timestamp, random_length(), 3'd0);
+      end
+      start = cycle;
+      longest_low = 0;
+      low_run = 0;
+      while (md_source.size() > 0) begin
+        @(negedge core_clk);
+        if (col_req_source.size() == 0)
+          col_req_source.push_back(flood_flows[$urandom_range(63)]);
+        low_run = md_valid && !md_ready ? low_run + 1 : 0;
+        if (low_run > longest_low)
+          longest_low = low_run;
+      end
+      accepted = bank_accepts[bank];
+      $display("flood: %0d packets of bank %0d in %0d cycles, md_ready low for up to %0d cycles, %0d responses",
+               accepted, bank, cycle - start, longest_low, responses);
+      if (accepted * 1000 < (cycle - start) * 350)
+        fail($sformatf("bank %0d took %0d packets in %0d cycles under a collector flood", bank, accepted,
+                       cycle - start));
+      if (longest_low > 100)
+        fail($sformatf("md_ready low for %0d cycles under a collector flood on bank %0d", longest_low, bank));
+      drain();
+    end
 
     // records beyond the fill count are zero after a core reset
     @(negedge core_clk);
@@ -1322,7 +1354,54 @@ module bseg_tb;
       fail($sformatf("saturating workload takes %0d packets per 1000 cycles", figure));
     drain();
     check_histograms();
+
+    // pairs of carries in one cycle, a bin of each class against bin 0 of class 0, with reads going on
+    for (int c = 0; c < CLASSES; c++)
+      csr_write(ADDR_THRESH + 12'(4 * c), 32'h000F_FFFF);
+    drain();
+    stop = 1'b0;
+    fork
+      begin
+        for (int c = 0; c < CLASSES; c++)
+          send_carry_pairs(timestamp, 3'(c), (c + 2) % BINS, (c + 6) % BINS);
+        wait_md_idle();
+        stop = 1'b1;
+      end
+      begin
+        while (!stop)
+          sweep_histograms(stop);
+      end
+    join
+    drain();
+    check_histograms();
   endtask
+
+  // Two-packet bursts of flows in banks 0 and 2 close in the same cycles, in record slots 0 and 1,
+  // so the chosen bins and bin 0 of class 0 carry together once their low counts line up. Bank 2
+  // closes one burst more per round, which moves its count against the other by one, so sixteen
+  // rounds line them up from any start. Idle cycles between rounds keep the two lanes in step.
+  function automatic void send_carry_pairs(ref bit [31:0] timestamp, input bit [2:0] traffic_class,
+                                           input int bytes_bin, input int duration_bin);
+    int length;
+    int duration;
+    length = bytes_bin == 0 ? 32 : 3 << (bytes_bin + 4);
+    duration = duration_bin == 0 ? 100 : 3 << (duration_bin + 7);
+    for (int round = 0; round < 18; round++) begin
+      timestamp += 32'h0020_0000;
+      for (int i = 0; i < 17; i++) begin
+        if (i < 16)
+          send(10'(4 * i), timestamp, 14'(length), traffic_class);
+        send(10'(4 * i + 2), timestamp, 14'd16, 3'd0);
+      end
+      send_idle(8);
+      for (int i = 0; i < 17; i++) begin
+        if (i < 16)
+          send(10'(4 * i), timestamp + 32'(duration), 14'(length), traffic_class);
+        send(10'(4 * i + 2), timestamp + 32'd100, 14'd16, 3'd0);
+      end
+      send_idle(8);
+    end
+  endfunction
 
   // background traffic for the reset runs
   bit background = 1'b0;
@@ -1366,6 +1445,26 @@ module bseg_tb;
     int old_responses;
 
     csr_write(ADDR_THRESH + 12'h10, 32'd50);
+
+    // STATUS and counter reads whose AR handshake falls in each of the first cycles of a core reset
+    for (int offset = 0; offset < 12; offset++) begin
+      send(10'(offset), 32'(offset * 4000), 14'd64, 3'd0);
+      send(10'(offset), 32'(offset * 4000 + 2000), 14'd64, 3'd0);
+      drain();
+      if (offset >= 6)
+        @(posedge axi_clk);
+      @(negedge core_clk);
+      fork
+        axi_read(offset % 2 == 0 ? ADDR_STATUS : hist_address(0, 1'b0), data, response, done);
+      join_none
+      wait_cycles(offset / 2 % 3);
+      core_reset(4);
+      wait_core_ready();
+      csr_read(ADDR_STATUS, data, response);
+      if (data !== 32'h1)
+        fail($sformatf("STATUS reads %h after initialization", data));
+    end
+
     run_background();
     wait_cycles(400);
 
@@ -1497,9 +1596,11 @@ module bseg_tb;
     bit [31:0] expected;
     bit [31:0] base;
 
+    // Kind 3 is a core reset with rready held low, so an answer taken before the reset must stay
+    // OKAY and unchanged on the R channel across it.
     base = 32'h0100_0000;
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 14; offset++) begin
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset < (kind == 3 ? 20 : 14); offset++) begin
         if (kind != 1 || offset == 0) begin
           base += 32'h0010_0000;
           fill_histograms(base);
@@ -1507,10 +1608,14 @@ module bseg_tb;
         end
         index = nonzero_counter(offset * 5);
         expected = 32'(model.count[index]);
+        if (kind == 3) begin
+          rready_percent = 0;
+          wait_cycles(4);
+        end
         fork
           begin
             axi_read(hist_address(index, 1'b0), data, response, done);
-            if (kind == 0) begin
+            if (kind == 0 || kind == 3) begin
               if (!done)
                 fail("histogram read lost at a core reset");
               else if (response === OKAY && data !== expected)
@@ -1525,10 +1630,14 @@ module bseg_tb;
           @(posedge core_clk);
         #(period / 4.0);
         case (kind)
-          0: core_reset(4);
           1: axi_reset(4);
-          default: both_reset(4);
+          2: both_reset(4);
+          default: core_reset(4);
         endcase
+        if (kind == 3) begin
+          wait_cycles(6);
+          rready_percent = 100;
+        end
         if (kind != 1) begin
           wait_core_ready();
           fill_histograms(base + 32'h0008_0000);
@@ -1552,7 +1661,7 @@ module bseg_tb;
   // watchdog
   initial begin
     realtime limit;
-    limit = 150_000.0;
+    limit = 400_000.0;
     #(limit);
     $display("BENCH FAIL: watchdog at cycle %0d, test %s", cycle, test_name);
     $finish;
