@@ -445,12 +445,12 @@ counts them, without fill, decap or tap cells.
    :header-rows: 1
    :widths: 60 40
 
-   * - Flops by unit, ``QUEUE_DEPTH`` = 12
+   * - Flops by unit, ``QUEUE_DEPTH`` = 16
      - Flops
    * - Ingress
      - 70
-   * - Queues, 4 x 16 entries x 57 bits
-     - 3,650
+   * - Queues, 4 x 20 entries x 57 bits
+     - 4,560
    * - Lanes
      - 2,200
    * - Histogram low bits
@@ -462,32 +462,42 @@ counts them, without fill, decap or tap cells.
    * - Register block
      - 450
    * - Total
-     - about 9,000
+     - about 10,000
 
 A queue entry holds the timestamp, bank-local index, length and class
-(57 bits) and costs about 500 placed cells with its share of read
-multiplexing, write enables and buffering. The placed count is then
-N(D) = N(12) + 2,000 x (D - 12) for a depth D, since each step of depth adds
-one entry to each of the four queues. Our estimate of N(12) is about 50,000.
-After the first synthesis the depth is chosen as
-D = 12 + round((50,000 - N(12)) / 2,000), limited to 8 to 16. If no depth in
-that range comes near 50,000, this section corrects the planned size instead.
+(57 bits). The first synthesis measured what a step of depth costs: 39,403
+cells at ``QUEUE_DEPTH`` = 12 and 41,427 at 16, so one step adds about 500
+cells (one entry in each of the four queues), a quarter of the plan's
+estimate. The placed design at depth 12 held 44,005 cells before the clock
+tree, 12% more than its netlist, and the clock tree, hold repair and timing
+repair add several thousand more. Depth 12 therefore lands near 47,500 placed
+cells and depth 16 near 49,500, so we set ``QUEUE_DEPTH`` = 16, the top of the
+range and the depth nearest 50,000.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Netlist
+     - Synthesized cells
      - Placed cells
      - ``QUEUE_DEPTH``
-   * - Estimate
+   * - Plan estimate
+     - 35,000 to 40,000
      - about 50,000
      - 12
-   * - First synthesis, ``QUEUE_DEPTH`` = 12
-     - not yet run
-     - 12 (planned)
-
-No synthesis has been run yet, so ``QUEUE_DEPTH`` stays at the planned 12.
+   * - First synthesis
+     - 39,403
+     - 44,005 before the clock tree
+     - 12
+   * - Trial synthesis
+     - 41,427
+     - not placed
+     - 16
+   * - Chosen
+     - 41,427
+     - see the run table
+     - 16
 
 The macros take 19,868 um2. About 9,000 scan flops at 0.36 um2 take about
 3,300 um2, and about 41,000 other cells at about 0.09 um2 take 3,700 um2, so we

@@ -6,7 +6,7 @@
 // histograms, and the collector returns a flow's state and ring on the east stream. Thresholds,
 // enables and histogram reads sit in the register block on axi_clk.
 module bseg #(
-  parameter int QUEUE_DEPTH = 12
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic         core_clk,
   input  logic         axi_clk,

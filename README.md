@@ -1,0 +1,74 @@
+# Arugula-BSEG
+
+Arugula-BSEG is the per-flow burst segmenter of a traffic-analytics switch. It takes packet
+metadata for 1,024 monitored flows at up to one packet per cycle, cuts each flow's packet
+stream into bursts by comparing the gap since the flow's last packet with a per-class
+threshold, keeps a four-deep ring of closed bursts per flow, and counts closed bursts in
+log2-binned histograms per class. A collector reads a flow's state and ring over a 128-bit
+AXI4-Stream port, and software sets thresholds and reads histograms over AXI4-Lite. The block
+is one flat level, top `bseg`, implemented on ASAP7 with metal M1 to M7 only, at 900 MHz at
+the SS corner, with 11 SRAM macros.
+
+![Placed layout](doc/bseg_layout.png)
+
+The picture shows the placed design of run P1 (below): the west column holds ingress and
+queues, then the flow-state macros with the lane channel between them, the histogram macros
+and middle logic, and the burst-list macros to the east. The northeast corner is the keep-out.
+
+**Status: not signed off.** The design is placed at the real clock with the slow-corner setup
+slack met. Clock tree, routing and the whole sign-off run are open; see the table and
+`signoff/pending`.
+
+## Targets and measured results
+
+Figures come from commit `COMMIT` and the runs named in the last column (records in `runs/`).
+
+| target | required | measured | run |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | placed: worst setup slack +22 ps (ideal clocks) | P1 |
+| placed timing within 5% of the period | >= -55 ps | +22 ps | P1 |
+| sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run) | B1 |
+| placed cells | about 50,000 (limit 100,000) | 44,005 before the clock tree | P1 |
+| utilization | 53% | 52.97% at floorplan | P1 |
+| outline | 1.3 : 1 | 255.5 x 196.6 um die | P1 |
+| SLVT share | at most 32% of cells | 2 cells after placement | P1 |
+| coverage | 90% lines and branches | 100% lines, 98.6% branches | M1 |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | M1 |
+| setup/hold in every mode and corner, routed | slack >= 0 | not yet run | |
+| static IR drop per rail | 3% | not yet run | |
+| grid tracks on M6 and M7 | at most 30% each | not yet measured on a final database | |
+| layers | M1 to M7 only, no M8/M9 shapes in the GDS | not yet run | |
+| DRC and LVS | no class beyond a stock block's | not yet run | |
+
+## Using the repository
+
+Tools: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD,
+Verilator, Icarus Verilog, KLayout with its Python module, GNU make, Python 3, and the
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, used in place.
+
+Test command (what CI runs):
+
+    make ci
+
+This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants`, the
+four-state reset check, the flow through placement with the floorplan and scan target check,
+and `signoff run --early` on the placed database.
+
+Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`,
+`gds`, and `make signoff`, which builds everything from a clean checkout and runs the whole
+sign-off and the project's own checks. `THREADS` (default 8) pins the thread count. Make
+`build/` a link to a scratch folder before the first run if the checkout is small.
+
+## Layout of the repository
+
+| path | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; wrappers name the kit's macros and cells |
+| `tb/` | testbench, reference model, plain-write macro models |
+| `tests/` | the project's own check benches |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
+| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, GDS layers |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table and records |
