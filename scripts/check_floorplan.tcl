@@ -165,6 +165,20 @@ foreach {inst orient} $planned_orient {
   verdict [expr {[$inst getOrient] eq $orient && [$inst getPlacementStatus] in {FIRM LOCKED}}] \
     "macro [$inst getName]" "[$inst getOrient] [$inst getPlacementStatus], planned $orient"
 }
+set macros [lmap {inst orient} $planned_orient {set inst}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set legal [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
+    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      set legal 0
+    }
+  }
+  verdict $legal "macro [$inst getName] legal" "inside the core, overlapping no other macro"
+}
 set last_list [lindex [macros_of fakeram7_2048x39] end]
 set flush [expr {[[$last_list getBBox] yMin] - [$core yMin]}]
 verdict [expr {$flush >= 0 && $flush < round(0.27 * $dbu)}] "east-facing list macro" "[format %.3f [um $flush]] um above the core's south edge"

@@ -44,10 +44,9 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -source_type FULL -voltage_file $::env(OUT_DIR)/ir_$net.csv
   set text [sta::redirect_string_end]
   puts $text
-  if {![regexp {Worstcase voltage:\s+([-0-9.eE]+)} $text -> worst]} {
-    error "no worst voltage in the report of $net"
+  if {![regexp {Worstcase IR drop:\s+([-0-9.eE]+)} $text -> drop]} {
+    error "no worst drop in the report of $net"
   }
-  set drop [expr {$net eq "VDD" ? $supply - $worst : $worst}]
   set drop_pct [expr {100.0 * $drop / $supply}]
   puts $report [format "%-4s worst drop %.2f mV, %.2f%% (limit %.1f%%)" $net [expr {$drop * 1e3}] $drop_pct $limit_pct]
   if {$drop_pct > $limit_pct} { incr failures }

@@ -1,0 +1,152 @@
+# bseg implementation flow: Yosys and OpenROAD, one script and one checkpoint per stage
+
+include flow/config.mk
+
+BUILD ?= build/flow
+OPENROAD := openroad -no_init -exit
+PLACE_DENSITY ?= 0.55
+
+export FLOW_DIR := $(CURDIR)/flow
+export SCRIPTS_DIR := $(CURDIR)/scripts
+export TECH_DIR := $(CURDIR)/$(BUILD)/tech
+export SDC_FUNC := $(CURDIR)/constraints/bseg_func.sdc
+export SDC_SHIFT := $(CURDIR)/constraints/bseg_shift.sdc
+export PLACE_DENSITY
+export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB FINAL_ODB
+
+.PHONY: all synth scan floorplan pdn place ir cts route finish gds check_floorplan ci verify_netlist verify_gds signoff clean FORCE
+all: gds
+
+# Each stage depends on a digest of its inputs' content, rewritten only when
+# that content changes, so an edit that restores a file redoes nothing and
+# a touched file without changes redoes nothing either.
+# $(call digest,STAGE,FILES,SETTINGS,UPSTREAM)
+define digest
+$(BUILD)/$(1)/inputs.sha256: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3) THREADS=$(THREADS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# An OpenROAD stage fails on a constraint that matches nothing.
+# $(call openroad_stage,SCRIPT,LOG)
+define openroad_stage
+	@mkdir -p $(@D)
+	OUT_DIR=$(CURDIR)/$(@D) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	@if grep -E '\[WARNING STA-03(49|5[0-9]|6[0-9])\]' $(2); then echo "$(2): a constraint matches nothing"; exit 1; fi
+endef
+
+COMMON := flow/common.tcl flow/config.mk constraints/bseg_func.sdc
+
+# technology views without M8 and M9
+TECH_VIEWS := $(BUILD)/tech/asap7_tech_m7.lef
+$(eval $(call digest,tech,flow/trim_stack.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,,))
+$(TECH_VIEWS): $(BUILD)/tech/inputs.sha256
+	python3 flow/trim_stack.py --out $(BUILD)/tech \
+	  --lef $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) > $(BUILD)/tech/trim.log
+
+# synthesis
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
+$(eval $(call digest,synth,$(RTL_FILES) design.json flow/synth.tcl flow/config.mk,QUEUE_DEPTH=$(QUEUE_DEPTH) SYNTH_ADDERS=$(SYNTH_ADDERS),))
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
+	OUT_DIR=$(CURDIR)/$(@D) yosys -q -c flow/synth.tcl -l $(@D)/yosys.log > /dev/null || { tail -20 $(@D)/yosys.log; exit 1; }
+synth: $(SYNTH_NETLIST)
+
+# scan flops
+SCAN_ODB := $(BUILD)/scan/$(DESIGN_NAME).odb
+$(eval $(call digest,scan,flow/scan.tcl $(COMMON) $(SYNTH_NETLIST) $(TECH_VIEWS),,$(SYNTH_NETLIST) $(TECH_VIEWS)))
+$(SCAN_ODB): $(BUILD)/scan/inputs.sha256
+	$(call openroad_stage,flow/scan.tcl,$(@D)/scan.log)
+scan: $(SCAN_ODB)
+
+# floorplan, macros, pins and keep-out
+FLOORPLAN_ODB := $(BUILD)/floorplan/$(DESIGN_NAME).odb
+$(eval $(call digest,floorplan,flow/floorplan.tcl $(COMMON) $(SCAN_ODB),,$(SCAN_ODB)))
+$(FLOORPLAN_ODB): $(BUILD)/floorplan/inputs.sha256
+	$(call openroad_stage,flow/floorplan.tcl,$(@D)/floorplan.log)
+floorplan: $(FLOORPLAN_ODB)
+
+# power grid
+PDN_ODB := $(BUILD)/pdn/$(DESIGN_NAME).odb
+$(eval $(call digest,pdn,flow/pdn.tcl scripts/grid_tracks.tcl $(COMMON) $(FLOORPLAN_ODB),,$(FLOORPLAN_ODB)))
+$(PDN_ODB): $(BUILD)/pdn/inputs.sha256
+	$(call openroad_stage,flow/pdn.tcl,$(@D)/pdn.log)
+pdn: $(PDN_ODB)
+
+# placement: global, scan chains, repair and legalization
+GLOBAL_ODB := $(BUILD)/place/global.odb
+PLACE_ODB := $(BUILD)/place/$(DESIGN_NAME).odb
+$(eval $(call digest,place,flow/place.tcl flow/stitch.tcl flow/detail_place.tcl $(COMMON) $(PDN_ODB),PLACE_DENSITY=$(PLACE_DENSITY),$(PDN_ODB)))
+$(PLACE_ODB): $(BUILD)/place/inputs.sha256
+	$(call openroad_stage,flow/place.tcl,$(@D)/global.log)
+	$(call openroad_stage,flow/detail_place.tcl,$(@D)/detail.log)
+place: $(PLACE_ODB) check_floorplan
+
+check_floorplan: $(PLACE_ODB)
+	$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1 \
+	  || { cat $(BUILD)/place/check_floorplan.log | grep -v '^\[WARNING STA-1'; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(BUILD)/place/check_floorplan.log
+
+# static drop of the grid at the sizing load, on the placed database
+ir: $(PLACE_ODB)
+	OUT_DIR=$(CURDIR)/$(BUILD)/place $(OPENROAD) scripts/ir_estimate.tcl > $(BUILD)/place/ir_estimate.log 2>&1 \
+	  || { tail -20 $(BUILD)/place/ir_estimate.log; exit 1; }
+	@cat $(BUILD)/place/ir_estimate.txt
+
+# clock tree
+CTS_ODB := $(BUILD)/cts/$(DESIGN_NAME).odb
+$(eval $(call digest,cts,flow/cts.tcl $(COMMON) $(PLACE_ODB),,$(PLACE_ODB)))
+$(CTS_ODB): $(BUILD)/cts/inputs.sha256
+	$(call openroad_stage,flow/cts.tcl,$(@D)/cts.log)
+cts: $(CTS_ODB)
+
+# routing on M1 to M7, antennas
+ROUTE_ODB := $(BUILD)/route/$(DESIGN_NAME).odb
+$(eval $(call digest,route,flow/route.tcl $(COMMON) $(CTS_ODB),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER),$(CTS_ODB)))
+$(ROUTE_ODB): $(BUILD)/route/inputs.sha256
+	$(call openroad_stage,flow/route.tcl,$(@D)/route.log)
+route: $(ROUTE_ODB)
+
+# fill, final database and hand-off views
+FINAL_ODB := $(BUILD)/final/$(DESIGN_NAME).odb
+$(eval $(call digest,final,flow/finish.tcl scripts/grid_tracks.tcl $(COMMON) $(ROUTE_ODB),,$(ROUTE_ODB)))
+$(FINAL_ODB): $(BUILD)/final/inputs.sha256
+	$(call openroad_stage,flow/finish.tcl,$(@D)/finish.log)
+finish: $(FINAL_ODB)
+
+# GDS with the seven-metal layer map
+GDS := $(BUILD)/final/$(DESIGN_NAME).gds
+$(eval $(call digest,gds,flow/gds.py $(FINAL_ODB) $(TECH_VIEWS),,$(FINAL_ODB)))
+$(GDS): $(BUILD)/gds/inputs.sha256
+	klayout -b -r flow/gds.py -rd def_file=$(BUILD)/final/$(DESIGN_NAME).def -rd tech=$(BUILD)/tech/asap7_m7.lyt \
+	  -rd gds_dir=$(PLATFORM_DIR)/gds -rd vts="$(SYNTH_VT) $(REPAIR_VT)" -rd out=$@ > $(BUILD)/gds/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds/gds.log; exit 1; }
+gds: $(GDS)
+
+# continuous integration: the design checks, the flow to placement with its
+# floorplan targets, and the early sign-off of the placed database
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+ci:
+	signoff run signoff/bseg.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
+	python3 scripts/reset_x_check.py
+	python3 scripts/reset_x_check.py --self-test
+	$(MAKE) place
+	signoff run signoff/bseg.toml --early $(PLACE_ODB) -j $(THREADS)
+
+# own checks on the final netlist, database and GDS
+verify_netlist: $(FINAL_ODB)
+	python3 scripts/reset_x_check.py --netlist $(BUILD)/final/$(DESIGN_NAME).v --work build/verif/reset_x_final
+	python3 scripts/scan_shift_check.py $(BUILD)/final/$(DESIGN_NAME).v
+	SLVT_SHARE_DB=$(FINAL_ODB) $(OPENROAD) scripts/slvt_share.tcl
+
+verify_gds: $(GDS)
+	$(PYTHON_EXE) scripts/gds_layer_audit.py $(GDS)
+
+# whole sign-off from a clean build: every level, then the project's own checks
+signoff: gds
+	-signoff run signoff/bseg.toml -j $(THREADS)
+	$(MAKE) verify_netlist verify_gds
+
+clean:
+	rm -rf $(BUILD)

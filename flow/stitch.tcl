@@ -1,0 +1,87 @@
+# Scan chains by location, after global placement: scan_in[k] -> SI ... QN -> scan_out[k]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# scan flops by domain
+set domains [dict create core_clk {} axi_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $port]} {
+    error "[$inst getName] is clocked from '$port', not a known clock port"
+  }
+  dict lappend domains $port $inst
+}
+
+# A serpentine over bands of 20 rows keeps each link short; the sequence is
+# then cut into chains of equal length.
+set band [expr {round(5.4 * $dbu)}]
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+set chains {}
+set core_order [serpentine [dict get $domains core_clk] $band]
+set core_count [llength $core_order]
+set start 0
+for {set chain 0} {$chain < 7} {incr chain} {
+  set length [expr {$core_count / 7 + ($chain < $core_count % 7)}]
+  lappend chains [list $chain core_clk [lrange $core_order $start [expr {$start + $length - 1}]]]
+  incr start $length
+}
+lappend chains [list 7 axi_clk [serpentine [dict get $domains axi_clk] $band]]
+
+# stitch
+foreach entry $chains {
+  lassign $entry chain clock flops
+  if {![llength $flops]} {
+    error "chain $chain on $clock has no flops"
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # scan_out is tied low in the RTL: drop the tie and take the last flop
+  set tied [$scan_out getNet]
+  if {$tied ne "NULL"} {
+    $scan_out disconnect
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIELO* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $scan_out connect $previous
+}
+
+# chain report
+set report [open $::env(OUT_DIR)/scan_chains.txt w]
+foreach entry $chains {
+  lassign $entry chain clock flops
+  puts $report "chain $chain $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+}
+close $report

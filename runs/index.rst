@@ -1,0 +1,84 @@
+Runs
+====
+
+One row per run that decided something. Stage is the last stage reached. Slack
+figures are at SS (0.63 V, 100 C) in the ``func`` mode unless a row says
+otherwise; placement figures use ideal clocks. Records of the runs are in this
+folder, one file per run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 10 10 10 8 18
+
+   * - Run
+     - Stage
+     - QUEUE_DEPTH
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - B1
+     - bench on RTL
+     - 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - M1, M2
+     - mutants, coverage
+     - 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S1
+     - synthesis
+     - 12 and 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25,200 with macros (12)
+   * - P0
+     - placement
+     - 12
+     - -121.1
+     - -1,331
+     - 
+     - 
+     - 
+     - 
+   * - P1
+     - placement
+     - 12
+     - +21.3
+     - 0
+     - 
+     - 
+     - 
+     - 6,591
+   * - P2
+     - placement
+     - 16
+     - +20.4
+     - 0
+     - 
+     - 
+     - 
+     - 6,840
+   * - E1
+     - early sign-off on P2
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

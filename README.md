@@ -11,7 +11,7 @@ the SS corner, with 11 SRAM macros.
 
 ![Placed layout](doc/bseg_layout.png)
 
-The picture shows the placed design of run P1 (below): the west column holds ingress and
+The picture shows the placed design of run P2: the west column holds ingress and
 queues, then the flow-state macros with the lane channel between them, the histogram macros
 and middle logic, and the burst-list macros to the east. The northeast corner is the keep-out.
 
@@ -25,15 +25,16 @@ Figures come from commit `COMMIT` and the runs named in the last column (records
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | placed: worst setup slack +22 ps (ideal clocks) | P1 |
-| placed timing within 5% of the period | >= -55 ps | +22 ps | P1 |
+| core clock at SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | placed: worst setup slack +20.4 ps (ideal clocks) | P2 |
+| placed timing within 5% of the period | >= -55 ps | +20.4 ps | P2 |
 | sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run) | B1 |
-| placed cells | about 50,000 (limit 100,000) | 44,005 before the clock tree | P1 |
-| utilization | 53% | 52.97% at floorplan | P1 |
-| outline | 1.3 : 1 | 255.5 x 196.6 um die | P1 |
-| SLVT share | at most 32% of cells | 2 cells after placement | P1 |
-| coverage | 90% lines and branches | 100% lines, 98.6% branches | M1 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | M1 |
+| placed cells | about 50,000 (limit 100,000) | 42,944 before the clock tree, QUEUE_DEPTH 16 | P2 |
+| utilization | 53% | 52.99% at floorplan | P2 |
+| outline | 1.3 : 1 | 257.6 x 198.2 um die | P2 |
+| SLVT share | at most 32% of cells | 305 of 42,944 cells (0.7%) after placement | P2 |
+| coverage | 90% lines and branches | 100% lines, 98.6% branches (QUEUE_DEPTH 12) | M2 |
+| early sign-off of the placed database | sdc, constrained, exceptions, taps pass | all pass, SIGNOFF PARTIAL | E1 |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (QUEUE_DEPTH 12) | M2 |
 | setup/hold in every mode and corner, routed | slack >= 0 | not yet run | |
 | static IR drop per rail | 3% | not yet run | |
 | grid tracks on M6 and M7 | at most 30% each | not yet measured on a final database | |
