@@ -262,7 +262,9 @@ The response is five beats on ``col_tdata``, with ``col_tlast`` high on the
 fifth. ``col_tdata`` and ``col_tlast`` stay stable while ``col_tvalid`` is high
 and ``col_tready`` is low. Beats need not be consecutive. With ``col_tready``
 held high, the last beat is sent within 64 ``core_clk`` cycles of the request
-handshake.
+handshake. That bound includes up to 16 lane slots of waiting behind a busy
+bank. When the bank has no packet waiting in its queue, the request takes the
+lane's next slot, and the last beat is sent within 36 ``core_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
