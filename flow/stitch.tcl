@@ -61,19 +61,24 @@ foreach entry $chains {
     }
   }
 
-  # scan_out is tied low in the RTL: drop the tie and take the last flop
+  # scan_out is tied low in the RTL: drop the tie, and any buffer that synthesis
+  # put after it, and take the last flop
   set tied [$scan_out getNet]
   if {$tied ne "NULL"} {
     $scan_out disconnect
-    foreach iterm [$tied getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIELO* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $inst
+  }
+  while {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+    set driver [[lindex [$tied getITerms] 0] getInst]
+    if {![regexp {^(TIELO|TIEHI|BUF)} [[$driver getMaster] getName]]} break
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set upstream [$iterm getNet]
       }
     }
-    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
-      odb::dbNet_destroy $tied
-    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $upstream
   }
   $scan_out connect $previous
 }
