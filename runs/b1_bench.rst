@@ -53,3 +53,9 @@ which the specification allows. A second draw (``--seed 2``) caught 25 of 30;
 its survivors, among them ``axil_awready`` and ``axil_wready`` rising while a
 B response is still pending, are listed in ``signoff/pending`` as weaknesses
 of the bench.
+
+After ``QUEUE_DEPTH`` moved to 16 (run S1), the whole function group was run
+again (M3): the bench passed all eight runs with
+``bench_packets_per_kilocycle`` 1000, coverage was 100% of lines and 98.6% of
+branches, and 28 of 30 mutants (93.3%) and 20 of 20 in control logic were
+caught.

@@ -82,3 +82,21 @@ folder, one file per run.
      - 
      - 
      - 
+   * - M3
+     - mutants, coverage
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C1
+     - clock tree
+     - 16
+     - -0.5
+     - -0.5
+     - -7.0 (FF)
+     - 
+     - 
+     - 

@@ -15,9 +15,12 @@ The picture shows the placed design of run P2: the west column holds ingress and
 queues, then the flow-state macros with the lane channel between them, the histogram macros
 and middle logic, and the burst-list macros to the east. The northeast corner is the keep-out.
 
-**Status: not signed off.** The design is placed at the real clock with the slow-corner setup
-slack met. Clock tree, routing and the whole sign-off run are open; see the table and
-`signoff/pending`.
+**Status: not signed off.** Closed: the RTL with its bench (all eight runs pass, one packet a
+cycle sustained), coverage and mutants, and the placed design at the real clock (setup met at SS
+with ideal clocks, floorplan and scan targets held, early sign-off passing). Open: the clock
+tree ends 0.5 ps short of setup and 7 ps short of hold (run C1), detailed routing, the GDS, the
+whole sign-off run and the project's checks on the final netlist and GDS. Every open item is a
+row of `signoff/pending`. RTL freeze has not been declared.
 
 ## Targets and measured results
 
@@ -32,9 +35,9 @@ Figures come from commit `COMMIT` and the runs named in the last column (records
 | utilization | 53% | 52.99% at floorplan | P2 |
 | outline | 1.3 : 1 | 257.6 x 198.2 um die | P2 |
 | SLVT share | at most 32% of cells | 305 of 42,944 cells (0.7%) after placement | P2 |
-| coverage | 90% lines and branches | 100% lines, 98.6% branches (QUEUE_DEPTH 12) | M2 |
+| coverage | 90% lines and branches | 100% lines, 98.6% branches | M3 |
 | early sign-off of the placed database | sdc, constrained, exceptions, taps pass | all pass, SIGNOFF PARTIAL | E1 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (QUEUE_DEPTH 12) | M2 |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 20 of 20 | M3 |
 | setup/hold in every mode and corner, routed | slack >= 0 | not yet run | |
 | static IR drop per rail | 3% | not yet run | |
 | grid tracks on M6 and M7 | at most 30% each | not yet measured on a final database | |
