@@ -26,10 +26,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_incremental.rpt
 global_connect
+report_worst_slack -max -digits 1 > $::env(OUT_DIR)/global_route_slack.rpt
+report_worst_slack -min -digits 1 >> $::env(OUT_DIR)/global_route_slack.rpt
+save_checkpoint $::env(OUT_DIR)/global_route.odb
 
-# detailed routing
-detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+# detailed routing, on the layers set above
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # The kit states no antenna rules and has no diode cell, so there is nothing
 # to repair; the check still runs and stops the stage if it finds a violation.
