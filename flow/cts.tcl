@@ -28,6 +28,8 @@ estimate_parasitics -placement
 
 # rising clock arrival at a pin, latest of all corners
 proc pin_arrival {pin_name} {
+  # Path iterators read arrivals as they stand, so bring timing up to date.
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set latest ""
   set paths [$vertex path_iterator rise max]
@@ -130,7 +132,11 @@ set desired [expr {$flop_mean - $early}]
 dict for {macro_name tap_entry} $taps {
   lassign $tap_entry tap source_arrival pin_x pin_y
   set pin "$macro_name/[[[lindex [dict get $taps_by_macro $macro_name] 0] getMTerm] getName]"
-  set error [expr {[pin_arrival $pin] - $desired}]
+  set arrival [pin_arrival $pin]
+  if {$arrival eq ""} {
+    error "no clock arrival at $pin"
+  }
+  set error [expr {$arrival - $desired}]
   lassign [nearest_tree_net $candidates [expr {$source_arrival - $error}] $pin_x $pin_y] source
   [$tap findITerm A] disconnect
   [$tap findITerm A] connect [[$source findITerm Y] getNet]

@@ -24,7 +24,8 @@ row of `signoff/pending`. RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Figures come from commit `COMMIT` and the runs named in the last column (records in `runs/`).
+Figures come from the runs named in the last column (records in `runs/`), made with the RTL and
+flow of commit `ec7d110` (QUEUE_DEPTH 16); the first placement P0 and run M2 used depth 12.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -56,7 +57,8 @@ Test command (what CI runs):
 
 This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants`, the
 four-state reset check, the flow through placement with the floorplan and scan target check,
-and `signoff run --early` on the placed database.
+and `signoff run --early` on the placed database. It takes about 30 minutes on 8 threads
+(about 6 for the function checks and 20 for synthesis to placement), over the 20-minute aim.
 
 Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`,
 `gds`, and `make signoff`, which builds everything from a clean checkout and runs the whole
