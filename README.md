@@ -25,7 +25,8 @@ row of `signoff/pending`. RTL freeze has not been declared.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`), made with the RTL and
-flow of commit `ec7d110` (QUEUE_DEPTH 16); the first placement P0 and run M2 used depth 12.
+flow of commit `ec7d110` (QUEUE_DEPTH 16) and, for C1, the clock-tree script of `2af1e22`. The
+scan-stitch fix of `6be2eb3` came after P2 and C1. The first placement P0 and run M2 used depth 12.
 
 | target | required | measured | run |
 |---|---|---|---|
