@@ -100,3 +100,21 @@ folder, one file per run.
      - 
      - 
      - 
+   * - R0
+     - global route (stopped, DRT-0509)
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R1
+     - routed, fill, extracted
+     - 16
+     - +10.2
+     - 0
+     - -0.1 (FF)
+     - none reported
+     - 0
+     - 27,767 design area, macros included

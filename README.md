@@ -9,23 +9,25 @@ AXI4-Stream port, and software sets thresholds and reads histograms over AXI4-Li
 is one flat level, top `bseg`, implemented on ASAP7 with metal M1 to M7 only, at 900 MHz at
 the SS corner, with 11 SRAM macros.
 
-![Placed layout](doc/bseg_layout.png)
+![Routed layout](doc/bseg_layout.png)
 
-The picture shows the placed design of run P2: the west column holds ingress and
+The picture shows the routed design of run R1: the west column holds ingress and
 queues, then the flow-state macros with the lane channel between them, the histogram macros
 and middle logic, and the burst-list macros to the east. The northeast corner is the keep-out.
 
 **Status: not signed off.** Closed: the RTL with its bench (all eight runs pass, one packet a
 cycle sustained), coverage and mutants, and the placed design at the real clock (setup met at SS
-with ideal clocks, floorplan and scan targets held, early sign-off passing). Open: the clock
-tree ends 0.5 ps short of setup and 7 ps short of hold (run C1), detailed routing, the GDS, the
-whole sign-off run and the project's checks on the final netlist and GDS. Every open item is a
+with ideal clocks, floorplan and scan targets held, early sign-off passing). The design is also
+routed with no router violation and no antenna violation (run R1); by the flow's own extraction
+it meets setup at SS by 10.2 ps and misses hold at FF by 0.1 ps. Open: the hold ECO, the GDS,
+the whole sign-off run (none has been made on a routed database, so no timing figure here is
+sign-off's) and the project's checks on the final netlist and GDS. Every open item is a
 row of `signoff/pending`. RTL freeze has not been declared.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`), made with the RTL and
-flow of commit `ec7d110` (QUEUE_DEPTH 16) and, for C1, the clock-tree script of `2af1e22`. The
+flow of commit `ec7d110` (QUEUE_DEPTH 16) and, for C1, the clock-tree script of `2af1e22`; R1 used the routing script of `f07ce10`. The
 scan-stitch fix of `6be2eb3` came after P2 and C1. The first placement P0 and run M2 used depth 12.
 
 | target | required | measured | run |
@@ -36,13 +38,16 @@ scan-stitch fix of `6be2eb3` came after P2 and C1. The first placement P0 and ru
 | placed cells | about 50,000 (limit 100,000) | 42,944 before the clock tree, QUEUE_DEPTH 16 | P2 |
 | utilization | 53% | 52.99% at floorplan | P2 |
 | outline | 1.3 : 1 | 257.6 x 198.2 um die | P2 |
-| SLVT share | at most 32% of cells | 305 of 42,944 cells (0.7%) after placement | P2 |
+| SLVT share | at most 32% of cells | 528 of 49,506 cells (1.1%), routed | R1 |
 | coverage | 90% lines and branches | 100% lines, 98.6% branches | M3 |
 | early sign-off of the placed database | sdc, constrained, exceptions, taps pass | all pass, SIGNOFF PARTIAL | E1 |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 20 of 20 | M3 |
-| setup/hold in every mode and corner, routed | slack >= 0 | not yet run | |
+| setup/hold, routed, flow's own extraction (func only) | slack >= 0 | setup +10.2 ps at SS, hold -0.1 ps at FF | R1 |
+| setup/hold in every mode and corner, sign-off | slack >= 0 | not yet run | |
 | static IR drop per rail | 3% | not yet run | |
-| grid tracks on M6 and M7 | at most 30% each | not yet measured on a final database | |
+| grid tracks on M6 and M7 | at most 30% each | M6 14.1%, M7 6.3% (final database of R1) | R1 |
+| routing | no router or antenna violation | 0 and 0 | R1 |
+| placed cells, routed | about 50,000 | 49,506 (no tap, fill or decap) | R1 |
 | layers | M1 to M7 only, no M8/M9 shapes in the GDS | not yet run | |
 | DRC and LVS | no class beyond a stock block's | not yet run | |
 
