@@ -118,3 +118,12 @@ folder, one file per run.
      - none reported
      - 0
      - 27,767 design area, macros included
+   * - T1
+     - sign-off timing on R1
+     - 16
+     - +17.4
+     - 0
+     - +0.09
+     - 
+     - 
+     - 

@@ -19,9 +19,11 @@ and middle logic, and the burst-list macros to the east. The northeast corner is
 cycle sustained), coverage and mutants, and the placed design at the real clock (setup met at SS
 with ideal clocks, floorplan and scan targets held, early sign-off passing). The design is also
 routed with no router violation and no antenna violation (run R1); by the flow's own extraction
-it meets setup at SS by 10.2 ps and misses hold at FF by 0.1 ps. Open: the hold ECO, the GDS,
-the whole sign-off run (none has been made on a routed database, so no timing figure here is
-sign-off's) and the project's checks on the final netlist and GDS. Every open item is a
+it meets setup at SS by 10.2 ps and misses hold at FF by 0.1 ps, and the sign-off command's
+timing group on that database (run T1) passes slack, corners and clocks in both modes at SS, TT
+and FF (setup +17.4 ps, hold +0.09 ps). Open: 11 macro clock-tap nets without parasitics, three
+pins 11 ps over the slew limit, the GDS, the rest of the sign-off run and the project's checks
+on the final netlist and GDS. Every open item is a
 row of `signoff/pending`. RTL freeze has not been declared.
 
 ## Targets and measured results
@@ -43,7 +45,7 @@ scan-stitch fix of `6be2eb3` came after P2 and C1. The first placement P0 and ru
 | early sign-off of the placed database | sdc, constrained, exceptions, taps pass | all pass, SIGNOFF PARTIAL | E1 |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 20 of 20 | M3 |
 | setup/hold, routed, flow's own extraction (func only) | slack >= 0 | setup +10.2 ps at SS, hold -0.1 ps at FF | R1 |
-| setup/hold in every mode and corner, sign-off | slack >= 0 | not yet run | |
+| setup/hold in every mode and corner, sign-off | slack >= 0 | setup +17.4 ps, hold +0.09 ps (func and shift, SS/TT/FF); 11 macro clock-tap nets lack parasitics | T1 |
 | static IR drop per rail | 3% | not yet run | |
 | grid tracks on M6 and M7 | at most 30% each | M6 14.1%, M7 6.3% (final database of R1) | R1 |
 | routing | no router or antenna violation | 0 and 0 | R1 |
