@@ -113,7 +113,7 @@ dict for {macro_name iterms} $taps_by_macro {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   lassign [nearest_tree_net $candidates $target $pin_x $pin_y] source source_arrival
   set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_$index"]
-  set tap_net [odb::dbNet_create $block "macro_clock_tap_$index"]
+  set tap_net [odb::dbNet_create $block "macro_clock_$index"]
   [$tap findITerm A] connect [[$source findITerm Y] getNet]
   [$tap findITerm Y] connect $tap_net
   foreach iterm $iterms {

@@ -101,6 +101,7 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $intruders]}] "keep-out cells" "[llength $intruders] inside [lrange $intruders 0 4]"
 set keepout_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -109,13 +110,28 @@ foreach net [$block getNets] {
       }
     }
   }
+  # routed wires: each path segment between two points on M1 to M4
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M1 M2 M3 M4} && [overlaps $shape]} {
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  set previous ""
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
+        || $opcode == $::odb::dbWireDecoder_SHORT || $opcode == $::odb::dbWireDecoder_VWIRE} {
+      set previous ""
+    }
+    if {$opcode != $::odb::dbWireDecoder_POINT && $opcode != $::odb::dbWireDecoder_POINT_EXT} continue
+    set point [lrange [$decoder getPoint] 0 1]
+    set layer [$decoder getLayer]
+    if {$previous ne "" && $layer ne "NULL" && [$layer getName] in {M1 M2 M3 M4}} {
+      lassign $previous x0 y0
+      lassign $point x1 y1
+      if {max($x0, $x1) > $keepout_left && max($y0, $y1) > $keepout_bottom
+          && min($x0, $x1) < $keepout_right && min($y0, $y1) < $keepout_top} {
         incr keepout_wires
       }
     }
+    set previous $point
   }
 }
 verdict [expr {$keepout_wires == 0}] "keep-out wires on M1 to M4" "$keepout_wires shapes"
@@ -293,18 +309,9 @@ foreach layer [$tech getLayers] {
 }
 set extra [lmap name $removed_layers {expr {$name in $stack ? $name : [continue]}}]
 verdict [expr {![llength $extra]}] "technology stack" "[llength $extra] removed layers present [join $extra]"
-set above 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]} {
-      incr above
-    }
-  }
-}
-verdict [expr {$above == 0}] "routing layers" "$above signal shapes above $top_layer"
+set routing_layers [$tech getRoutingLayerCount]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+verdict [expr {$routing_layers == $top_level}] "routing layers" "$routing_layers in the stack, the top one $top_layer"
 
 # verdict
 foreach line $passes { puts "PASS $line" }
