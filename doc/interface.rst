@@ -391,7 +391,9 @@ The register port is AXI4-Lite with 32-bit data and 12-bit byte addresses.
 ``araddr[1:0]`` and ``awaddr[1:0]`` are ignored. One read and one write can be
 outstanding at once, independently. AW and W are taken in either order, and a
 new write is taken only after the B handshake of the previous one, a new read
-only after the R handshake of the previous one. Responses are OKAY (0b00)
+only after the R handshake of the previous one. So ``axil_awready`` and
+``axil_wready`` stay low from their own handshake to the B handshake, and
+``axil_arready`` stays low from the AR handshake to the R handshake. Responses are OKAY (0b00)
 except the SLVERR (0b10) cases below.
 
 .. list-table::

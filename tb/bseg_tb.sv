@@ -383,6 +383,14 @@ module bseg_tb;
       stalled_r = {axil_rresp, axil_rdata};
       stalled_b = axil_bresp;
 
+      // one read and one write at a time
+      if (axi_rst_n && axil_arready && read_pending.size() != 0)
+        fail("arready high before the R handshake of the previous read");
+      if (axi_rst_n && axil_awready && write_address_pending.size() != 0)
+        fail("awready high before the B handshake of the previous write");
+      if (axi_rst_n && axil_wready && write_data_pending.size() != 0)
+        fail("wready high before the B handshake of the previous write");
+
       if (axil_arvalid && axil_arready) begin
         if (!axi_rst_n)
           fail("AR handshake during AXI reset");
@@ -1008,6 +1016,9 @@ module bseg_tb;
     bit [31:0] timestamp;
     int edges[$];
     int edge_classes[$];
+    bit [31:0] starts[$];
+    bit [31:0] offsets[$];
+    int outcome;
 
     csr_write(ADDR_THRESH + 12'h04, 32'hFFFF_FFFF);
     csr_write(ADDR_THRESH + 12'h08, 32'h0);
@@ -1073,6 +1084,24 @@ module bseg_tb;
     drain();
     for (int flow = 1; flow < 13; flow++)
       collect(flow);
+
+    // duration overflow on every bank, read from the macro behind a neighbour, then through the bypass
+    starts = '{32'h0200_0000, 32'hFFFC_0000};
+    offsets = '{32'h0, 32'h8_0000, 32'hF_FFFF, 32'h10_0000};
+    foreach (starts[s]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int i = 0; i < 4; i++) begin
+          outcome = i == 0 ? (s == 0 ? OPENED : CLOSED) : (i == 3 ? CLOSED : ACCUMULATED);
+          send_expect(10'(24 + bank), starts[s] + offsets[i], 14'd1, 3'd1, outcome);
+          send_expect(10'(28 + bank), starts[s] + offsets[i], 14'd1, 3'd1, outcome);
+        end
+        send_expect(10'(24 + bank), starts[s] + 32'h18_0000, 14'd1, 3'd1, ACCUMULATED);
+        send_expect(10'(24 + bank), starts[s] + 32'h20_0000, 14'd1, 3'd1, CLOSED);
+      end
+      drain();
+      for (int flow = 24; flow < 32; flow++)
+        collect(flow);
+    end
 
     // bin edges of every histogram, each histogram in turn on every bank so both record slots bin them
     timestamp = 32'h4000_0000;
@@ -1314,6 +1343,29 @@ module bseg_tb;
       end
     join
     rready_percent = 100;
+
+    // reads of counters that carry every few cycles
+    // Bursts of one 100-byte packet in class 0 land in bin 0 of class 0 of every histogram, so
+    // reads of those three counters meet the write-back of their own carries. A quarter of the
+    // packets are of class 1, which moves the carries across banks and so across both phases.
+    for (int i = 0; i < 6144; i++) begin
+      timestamp += 32'($urandom_range(1, 2));
+      send(10'({8'($urandom_range(255)), 2'(i % 4)}), timestamp, 14'd100, $urandom_range(3) == 0 ? 3'd1 : 3'd0);
+    end
+    stop = 1'b0;
+    fork
+      begin
+        wait_md_idle();
+        stop = 1'b1;
+      end
+      begin
+        while (!stop)
+          for (int h = 0; h < HISTOGRAMS && !stop; h++) begin
+            wait_cycles($urandom_range(3));
+            csr_read(hist_address(counter_index(h, 0, 0), 1'b0), data, response);
+          end
+      end
+    join
     drain();
     check_histograms();
   endtask
@@ -1372,9 +1424,58 @@ module bseg_tb;
           sweep_histograms(stop);
       end
     join
+
+    // every counter carries, with reads going on
+    timestamp += 32'h0020_0000;
+    stop = 1'b0;
+    fork
+      begin
+        send_every_bin(timestamp);
+        wait_md_idle();
+        stop = 1'b1;
+      end
+      begin
+        while (!stop)
+          sweep_histograms(stop);
+      end
+    join
     drain();
     check_histograms();
   endtask
+
+  // Flow 512 + 8k + c closes sixteen bursts in bin k of class c in all three histograms: 2^k packets
+  // of 96 bytes spread over 3 x 2^(k+7) ns. Bin 7 of the packet histogram needs 128-packet bursts,
+  // so this takes about 33,000 packets. The flows send in turn, which keeps every bank busy.
+  function automatic void send_every_bin(ref bit [31:0] timestamp);
+    bit [31:0] times[BINS * CLASSES][$];
+    bit [31:0] start;
+    int packets;
+    int duration;
+    bit sent;
+
+    for (int k = 0; k < BINS; k++)
+      for (int c = 0; c < CLASSES; c++) begin
+        packets = 1 << k;
+        duration = k == 0 ? 0 : 3 << (k + 7);
+        for (int burst = 0; burst < 16; burst++) begin
+          start = timestamp + 32'(burst) * 32'h0020_0000;
+          for (int p = 0; p < packets; p++)
+            times[k * CLASSES + c].push_back(start + 32'(k == 0 ? 0 : p * duration / (packets - 1)));
+        end
+        times[k * CLASSES + c].push_back(timestamp + 32'h0200_0000);
+      end
+
+    sent = 1'b1;
+    while (sent) begin
+      sent = 1'b0;
+      for (int i = 0; i < BINS * CLASSES; i++)
+        if (times[i].size() > 0) begin
+          send(10'(512 + i), times[i].pop_front(), 14'd96, 3'(i % CLASSES));
+          sent = 1'b1;
+        end
+    end
+    timestamp += 32'h0200_0000;
+  endfunction
 
   // Two-packet bursts of flows in banks 0 and 2 close in the same cycles, in record slots 0 and 1,
   // so the chosen bins and bin 0 of class 0 carry together once their low counts line up. Bank 2
