@@ -108,9 +108,11 @@ traffic, and these figures are estimates.
 Floorplan
 ---------
 
-The outline is a rectangle 1.3 times as wide as tall, at 53% utilization. It
-is fixed at RTL freeze from the scan netlist, and until then the size planned
-in the specification stands.
+The outline was fixed at RTL freeze from the scan netlist at 53% utilization:
+the die is 257.634 um wide and 198.180 um tall (51,057.9 um2), and the core
+sits 1.08 um inside it. The block's views are the abstract LEF, a Liberty
+model for each of SS, TT and FF, the netlist, SPEF, SDC and GDS, all written
+by ``make views`` from the final database.
 
 .. list-table::
    :header-rows: 1

@@ -358,7 +358,9 @@ chains invert). There are eight chains. Chains 0 to 6 are on ``core_clk`` and
 chain 7 is on ``axi_clk``. They are stitched by placement after global
 placement, with lengths balanced within a clock domain. ``scan_en`` drives the
 test enable of every ``clock_gate``. The scan ports stand in the RTL with
-``scan_out`` tied low, and the flow connects the chains.
+``scan_out`` tied low, and the flow connects the chains. Each chain ends on a
+flop that the synchronous reset clears, so ``scan_out`` is known in functional
+mode once reset has acted. No chain ends on a synchronizer stage.
 
 Floorplan
 ---------
@@ -506,8 +508,43 @@ the core, as the floorplan sets it from the scan netlist, and the final figure
 is reported beside it. At 53% the core area is (19,868 + cell area) / 0.53,
 about 48,800 to 52,600 um2. A rectangle 1.3 times as wide as tall then
 measures sqrt(1.3 x area) by sqrt(area / 1.3), about 257 x 197 um for 7,000
-um2 of cells. The outline is fixed at RTL freeze from the scan netlist of that
-day.
+um2 of cells.
+
+The outline was fixed at RTL freeze from the scan netlist of that day, which
+holds 6,670.2 um2 of cells beside the 19,868.1 um2 of macros. At 53% this
+asks for a core of 50,072 um2. The core sits 1.08 um inside the die, and the
+row height (0.270 um) and site width (0.054 um) snap it:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 257.634
+     - 198.180
+     - 51,057.9
+   * - Core
+     - 255.474 (4,731 sites)
+     - 196.020 (726 rows)
+     - 50,078.0
+
+The die is 1.3000 times as wide as tall, and the scan netlist fills 52.99% of
+the core. The floorplan uses this outline as a fixed setting and no longer
+derives it, and the floorplan check reports the utilization that the current
+scan netlist gives beside it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``8b27d82``, the last change to ``rtl/``, after
+the first whole sign-off run on the routed design had asked for no RTL change.
+From freeze on, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message and in the run records, and
+coverage (at least 90% of lines and of branches) runs in CI with the bench and
+mutants.
 
 Timing budget
 -------------

@@ -32,20 +32,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-
 # outline
-# The die is 1.3 times as wide as tall and the core sits 1.08 um inside it, so
-# solve (ratio H - 2m)(H - 2m) = core area for the die height H.
-set ratio $::env(ASPECT_RATIO)
+# The outline was fixed at RTL freeze from the scan netlist of that day: its
+# cells and macros at 53% utilization, with a die 1.3 times as wide as tall and
+# the core 1.08 um inside it. The row and site grid snap the core.
 set margin 1.08
-set b [expr {-2.0 * $margin * ($ratio + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $ratio * $c)) / (2 * $ratio)}]
-set core_height [snap [expr {$die_height - 2 * $margin}] $row_height]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [snap [expr {$ratio * $die_height - 2 * $margin}] $site_width]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "core $core_width x $core_height um is off the site and row grid"
+}
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]

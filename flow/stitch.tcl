@@ -38,6 +38,28 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [list 7 axi_clk [serpentine [dict get $domains axi_clk] $band]]
 
+# Each chain ends on the last flop of its run that a synchronous reset clears
+# outright, so scan_out is known in functional mode after reset. Yosys keeps
+# the register's cell type in its name; a clock-enabled reset ($_SDFFCE_)
+# does not qualify.
+set ends {}
+foreach entry $chains {
+  lassign $entry chain clock flops
+  set end -1
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {[regexp {\$_SDFFE?_P} [[lindex $flops $index] getName]]} {
+      set end $index
+      break
+    }
+  }
+  if {$end < 0} {
+    error "chain $chain on $clock has no flop cleared by reset to end on"
+  }
+  set last [lindex $flops $end]
+  lappend ends [list $chain $clock [concat [lreplace $flops $end $end] [list $last]]]
+}
+set chains $ends
+
 # stitch
 foreach entry $chains {
   lassign $entry chain clock flops

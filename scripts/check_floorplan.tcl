@@ -57,6 +57,8 @@ proc um {value} {
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($ratio - $target_ratio) <= $ratio_tolerance * $target_ratio}] "outline" \
   [format "%.3f x %.3f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
+verdict [expr {abs([um [$core dx]] - $::env(CORE_WIDTH)) < 0.001 && abs([um [$core dy]] - $::env(CORE_HEIGHT)) < 0.001}] \
+  "frozen outline" [format "core %.3f x %.3f um" [um [$core dx]] [um [$core dy]]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $netlist_area / $core_area}]
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] "utilization" \
