@@ -20,7 +20,9 @@ repair_timing -setup -setup_margin 5
 set_dont_use $slvt_cells
 set delay_cells [get_lib_cells {*/HB*xp*_ASAP7_75t_L */HB*xp*_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+# Hold lost about 5 ps from these parasitics to the routed, extracted design
+# (run F1), so the margin is twice that.
+repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
