@@ -12,10 +12,10 @@ export TECH_DIR := $(CURDIR)/$(BUILD)/tech
 export SDC_FUNC := $(CURDIR)/constraints/bseg_func.sdc
 export SDC_SHIFT := $(CURDIR)/constraints/bseg_shift.sdc
 export PLACE_DENSITY
-export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB FINAL_ODB
+export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB
 
-.PHONY: all synth scan floorplan pdn place ir cts route finish gds check_floorplan ci verify_netlist verify_gds signoff clean FORCE
-all: gds
+.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci verify_netlist verify_gds signoff clean FORCE
+all: views
 
 # Each stage depends on a digest of its inputs' content, rewritten only when
 # that content changes, so an edit that restores a file redoes nothing and
@@ -108,9 +108,17 @@ $(ROUTE_ODB): $(BUILD)/route/inputs.sha256
 	$(call openroad_stage,flow/route.tcl,$(@D)/route.log)
 route: $(ROUTE_ODB)
 
+# timing ECO on the routed database
+ECO_ODB := $(BUILD)/eco/$(DESIGN_NAME).odb
+$(eval $(call digest,eco,flow/eco.tcl $(COMMON) $(ROUTE_ODB),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER),$(ROUTE_ODB)))
+$(ECO_ODB): $(BUILD)/eco/inputs.sha256
+	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log)
+	@cat $(@D)/eco.txt
+eco: $(ECO_ODB)
+
 # fill, final database and hand-off views
 FINAL_ODB := $(BUILD)/final/$(DESIGN_NAME).odb
-$(eval $(call digest,final,flow/finish.tcl scripts/grid_tracks.tcl $(COMMON) $(ROUTE_ODB),,$(ROUTE_ODB)))
+$(eval $(call digest,final,flow/finish.tcl scripts/grid_tracks.tcl $(COMMON) $(ECO_ODB),,$(ECO_ODB)))
 $(FINAL_ODB): $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,flow/finish.tcl,$(@D)/finish.log)
 finish: $(FINAL_ODB)
@@ -124,6 +132,17 @@ $(GDS): $(BUILD)/gds/inputs.sha256
 	  || { tail -20 $(BUILD)/gds/gds.log; exit 1; }
 gds: $(GDS)
 
+# hand-off views: abstract LEF and one Liberty model a corner, each corner in
+# a session of its own
+VIEW_CORNERS := SS TT FF
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_NAME)_$(corner).lib)
+$(eval $(call digest,views,flow/views.tcl flow/common.tcl constraints/bseg_func.sdc $(FINAL_ODB),,$(FINAL_ODB)))
+$(BUILD)/views/$(DESIGN_NAME)_%.lib: $(BUILD)/views/inputs.sha256
+	@mkdir -p $(@D)
+	OUT_DIR=$(CURDIR)/$(@D) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+views: $(VIEWS) $(GDS)
+
 # continuous integration: the design checks, the flow to placement with its
 # floorplan targets, and the early sign-off of the placed database
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -132,21 +151,29 @@ ci:
 	python3 scripts/reset_x_check.py
 	python3 scripts/reset_x_check.py --self-test
 	$(MAKE) place
-	signoff run signoff/bseg.toml --early $(PLACE_ODB) -j $(THREADS)
+	signoff run signoff/bseg.toml -D build=$(BUILD) --early $(PLACE_ODB) -j $(THREADS)
 
 # own checks on the final netlist, database and GDS
 verify_netlist: $(FINAL_ODB)
-	python3 scripts/reset_x_check.py --netlist $(BUILD)/final/$(DESIGN_NAME).v --work build/verif/reset_x_final
+	python3 scripts/reset_x_check.py --netlist $(BUILD)/final/$(DESIGN_NAME).v --work build/verif/reset_x_$(notdir $(BUILD))
 	python3 scripts/scan_shift_check.py $(BUILD)/final/$(DESIGN_NAME).v
 	SLVT_SHARE_DB=$(FINAL_ODB) $(OPENROAD) scripts/slvt_share.tcl
 
 verify_gds: $(GDS)
 	$(PYTHON_EXE) scripts/gds_layer_audit.py $(GDS)
 
-# whole sign-off from a clean build: every level, then the project's own checks
-signoff: gds
-	-signoff run signoff/bseg.toml -j $(THREADS)
-	$(MAKE) verify_netlist verify_gds
+# whole sign-off from a clean build: the command with every check, then the
+# project's own checks. Anything short of SIGNOFF PASS, an open item too,
+# fails the target. RECORD=--record renews runs/signoff.csv after a change
+# that moves the figures.
+RECORD ?=
+SIGNOFF_OUT = build/signoff/$(notdir $(BUILD))
+signoff: views
+	@mkdir -p build/signoff; status=0; \
+	signoff run signoff/bseg.toml -D build=$(BUILD) -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
+	$(MAKE) -k check_floorplan verify_netlist verify_gds || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

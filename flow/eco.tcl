@@ -1,78 +1,101 @@
-# Timing ECO round on the routed database: only new and resized cells move,
-# and only nets whose pins changed are routed again.
+# Timing ECO on the routed database: only new and resized cells move.
 source $::env(FLOW_DIR)/common.tcl
-load_checkpoint $::env(ECO_START_ODB)
+load_checkpoint $::env(ROUTE_ODB)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(TECH_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/routed.spef
+read_spef $::env(OUT_DIR)/routed.spef
 
+# what the routed design still misses
+# A round runs only for a real miss, because the incremental detailed route is
+# slow, but it then repairs to small margins: this extraction reads hold about
+# 1 ps and setup about 4 ps worse than sign-off's on the same database.
+set setup_margin 5
+set hold_margin 3
+set report [open $::env(OUT_DIR)/eco.txt w]
+proc eco_state {report label} {
+  set state [list [sta::worst_slack -max] [sta::worst_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $report [format "%-7s setup %.1f ps, hold %.1f ps, slew violations %d, capacitance violations %d" \
+    $label {*}$state]
+  return $state
+}
+lassign [eco_state $report before] setup hold slew_count cap_count
 set block [ord::get_db_block]
-remove_fillers
 
-# remember every cell and its connections before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  $inst setPlacementStatus LOCKED
-}
+if {$setup >= 0 && $hold >= 0 && $slew_count == 0 && $cap_count == 0} {
+  puts $report "nothing to repair; the routed database is passed on unchanged"
+} else {
+  # remember every cell before the repair
+  set before [dict create]
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
 
-global_route -start_incremental
-set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
-unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 5
-set_dont_use $slvt_cells
-set delay_cells [get_lib_cells {*/HB*xp*_ASAP7_75t_L */HB*xp*_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+  global_route -start_incremental
+  repair_design
+  set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+  unset_dont_use $slvt_cells
+  repair_timing -setup -setup_margin $setup_margin
+  set_dont_use $slvt_cells
+  set delay_cells [get_lib_cells {*/HB*xp*_ASAP7_75t_L */HB*xp*_ASAP7_75t_R}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $delay_cells
 
-# unlock the resized cells so that legalization may move them
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
+  # new and resized cells may move in legalization
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus PLACED
+    incr changed
+  }
+  detailed_placement
 
-# Nets on new or changed cells lose their wires and are routed again.
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  # The detailed router routes every net from its guide and sees the old wires
+  # only as other shapes: with just the touched nets unrouted, its first pass
+  # met 1.44 million violations. So every signal net loses its wires, and the
+  # whole design is routed again from the incremental global route.
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr touched
     }
   }
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $status [$inst getName]]
+    }
   }
-}
-puts "eco: $touched nets routed again"
-global_route -end_incremental
-global_connect
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64
+  puts $report "$changed cells new or changed, $touched nets routed again"
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[check_antennas -report_file $::env(OUT_DIR)/antenna.rpt] > 0} {
+    error "antenna violations, see antenna.rpt"
+  }
 
-set fill_cells {}
-foreach vt [concat $::env(SYNTH_VT) $::env(REPAIR_VT)] {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
+  # timing after the round
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(TECH_DIR)/rcx_patterns.rules
+  write_spef $::env(OUT_DIR)/routed.spef
+  read_spef $::env(OUT_DIR)/routed.spef
+  eco_state $report after
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose -report_file_name $::env(OUT_DIR)/placement_check.rpt
+close $report
 
 save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
-write_def $::env(OUT_DIR)/$::env(DESIGN_NAME).def
-write_verilog $::env(OUT_DIR)/$::env(DESIGN_NAME).v

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(SCRIPTS_DIR)/grid_tracks.tcl
-load_checkpoint $::env(ROUTE_ODB)
+load_checkpoint $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -4,10 +4,14 @@ design = "design.json"
 # axi_clk is core_clk divided by two outside the block, with coincident rising edges
 related_clocks = [["core_clk", "axi_clk"]]
 
+# the flow's build folder (make's BUILD)
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/bseg.v"
-odb = "build/flow/final/bseg.odb"
-gds = "build/flow/final/bseg.gds"
+synth = "$build/synth/bseg.v"
+odb = "$build/final/bseg.odb"
+gds = "$build/final/bseg.gds"
 
 [[mode]]
 name = "func"
@@ -40,6 +44,16 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "the tester holds both resets released while it shifts; each still passes its two-stage synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "col_tdata[99]", "col_tdata[100]", "col_tdata[101]", "col_tdata[102]", "col_tdata[103]", "col_tdata[104]", "col_tdata[105]", "col_tdata[106]", "col_tdata[107]", "col_tdata[108]", "col_tdata[109]", "col_tdata[110]", "col_tdata[111]", "col_tdata[112]", "col_tdata[113]", "col_tdata[114]", "col_tdata[115]", "col_tdata[116]", "col_tdata[117]", "col_tdata[118]", "col_tdata[119]", "col_tdata[120]", "col_tdata[121]", "col_tdata[122]", "col_tdata[123]", "col_tdata[124]", "col_tdata[125]", "col_tdata[126]", "col_tdata[127]"]
+reason = "writes always answer OKAY, and bits 127:99 of every collector beat are zero in the state word and in the ring records"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "md_data[59]", "md_data[60]", "md_data[61]", "md_data[62]", "md_data[63]"]
+reason = "registers are word-addressed, so address bits 1:0 are ignored, and metadata bits 63:59 are reserved"
 
 [[inserted]]
 hold = { scan_en = 0 }
