@@ -14,7 +14,7 @@ export SDC_SHIFT := $(CURDIR)/constraints/bseg_shift.sdc
 export PLACE_DENSITY
 export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB
 
-.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci verify_netlist verify_gds signoff clean FORCE
+.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_gds signoff picture clean FORCE
 all: views
 
 # Each stage depends on a digest of its inputs' content, rewritten only when
@@ -118,7 +118,7 @@ eco: $(ECO_ODB)
 
 # fill, final database and hand-off views
 FINAL_ODB := $(BUILD)/final/$(DESIGN_NAME).odb
-$(eval $(call digest,final,flow/finish.tcl scripts/grid_tracks.tcl $(COMMON) $(ECO_ODB),,$(ECO_ODB)))
+$(eval $(call digest,final,flow/finish.tcl scripts/grid_tracks.tcl scripts/clock_report.tcl $(COMMON) $(ECO_ODB),,$(ECO_ODB)))
 $(FINAL_ODB): $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,flow/finish.tcl,$(@D)/finish.log)
 finish: $(FINAL_ODB)
@@ -143,15 +143,23 @@ $(BUILD)/views/$(DESIGN_NAME)_%.lib: $(BUILD)/views/inputs.sha256
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
 views: $(VIEWS) $(GDS)
 
-# continuous integration: the design checks, the flow to placement with its
-# floorplan targets, and the early sign-off of the placed database
+# continuous integration: the design checks beside the flow to placement with
+# its floorplan targets, then the early sign-off of the placed database
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= 4
 ci:
-	signoff run signoff/bseg.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
+	$(MAKE) -j 2 ci_checks place
+	signoff run signoff/bseg.toml -D build=$(BUILD) --early $(PLACE_ODB) -j $(THREADS)
+
+ci_checks:
+	signoff run signoff/bseg.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 	python3 scripts/reset_x_check.py
 	python3 scripts/reset_x_check.py --self-test
-	$(MAKE) place
-	signoff run signoff/bseg.toml -D build=$(BUILD) --early $(PLACE_ODB) -j $(THREADS)
+
+# layout picture for the README, from the final GDS
+picture: $(GDS)
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(GDS) -rd tech=$(BUILD)/tech/asap7_m7.lyt \
+	  -rd out=doc/bseg_layout.png -rd width=800
 
 # own checks on the final netlist, database and GDS
 verify_netlist: $(FINAL_ODB)

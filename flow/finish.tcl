@@ -35,6 +35,8 @@ report_worst_slack -max -digits 1 > $report_dir/summary.rpt
 report_worst_slack -min -digits 1 >> $report_dir/summary.rpt
 report_tns -digits 1 >> $report_dir/summary.rpt
 report_design_area >> $report_dir/summary.rpt
+source $::env(SCRIPTS_DIR)/clock_report.tcl
+clock_report $report_dir/clock_report.txt
 set worst [grid_track_shares $report_dir/grid_tracks.txt {M6 M7} 30]
 if {$worst > 30} {
   error "the grid takes [format %.1f $worst]% of a layer's tracks"
