@@ -127,3 +127,21 @@ folder, one file per run.
      - 
      - 
      - 
+   * - F1
+     - whole sign-off on make's build to GDS
+     - 16
+     - +21.9
+     - 0
+     - +0.84 (FF)
+     - 
+     - 0
+     - 7,668 (49,452 placed cells)
+   * - M4
+     - mutants, second draw
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
