@@ -7,6 +7,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The routed database passes on as it is unless a round below replaces it. It
+# is written before extraction, which drops the router's patches from it.
+save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
+
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(TECH_DIR)/rcx_patterns.rules
@@ -89,6 +93,8 @@ if {$setup >= 0 && $hold >= 0 && $slew_count == 0 && $cap_count == 0} {
     error "antenna violations, see antenna.rpt"
   }
 
+  save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
+
   # timing after the round
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(TECH_DIR)/rcx_patterns.rules
@@ -97,5 +103,3 @@ if {$setup >= 0 && $hold >= 0 && $slew_count == 0 && $cap_count == 0} {
   eco_state $report after
 }
 close $report
-
-save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
