@@ -18,11 +18,14 @@ write_spef $::env(OUT_DIR)/routed.spef
 read_spef $::env(OUT_DIR)/routed.spef
 
 # what the routed design still misses
-# A round runs only for a real miss, because the incremental detailed route is
-# slow, but it then repairs to small margins: this extraction reads hold about
-# 1 ps and setup about 4 ps worse than sign-off's on the same database.
+# Sign-off times one corner a session, and the input delays follow the
+# register nearest the clock mean at that corner, so paths from input ports
+# can read worse there than here. A chain head behind scan_in read 3.3 ps of
+# hold here and -3.8 ps in sign-off (run F2), so a round starts below 6 ps of
+# hold and repairs to 10 ps.
 set setup_margin 5
-set hold_margin 3
+set hold_trigger 6
+set hold_margin 10
 set report [open $::env(OUT_DIR)/eco.txt w]
 proc eco_state {report label} {
   set state [list [sta::worst_slack -max] [sta::worst_slack -min] \
@@ -34,7 +37,7 @@ proc eco_state {report label} {
 lassign [eco_state $report before] setup hold slew_count cap_count
 set block [ord::get_db_block]
 
-if {$setup >= 0 && $hold >= 0 && $slew_count == 0 && $cap_count == 0} {
+if {$setup >= 0 && $hold >= $hold_trigger && $slew_count == 0 && $cap_count == 0} {
   puts $report "nothing to repair; the routed database is passed on unchanged"
 } else {
   # remember every cell before the repair
