@@ -14,7 +14,7 @@ export SDC_SHIFT := $(CURDIR)/constraints/bseg_shift.sdc
 export PLACE_DENSITY
 export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB
 
-.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_gds signoff picture clean FORCE
+.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture clean FORCE
 all: views
 
 # Each stage depends on a digest of its inputs' content, rewritten only when
@@ -162,9 +162,15 @@ picture: $(GDS)
 	  -rd out=doc/bseg_layout.png -rd width=800
 
 # own checks on the final netlist, database and GDS
-verify_netlist: $(FINAL_ODB)
+verify_netlist: verify_reset_x verify_scan verify_slvt
+
+verify_reset_x: $(FINAL_ODB)
 	python3 scripts/reset_x_check.py --netlist $(BUILD)/final/$(DESIGN_NAME).v --work build/verif/reset_x_$(notdir $(BUILD))
-	python3 scripts/scan_shift_check.py $(BUILD)/final/$(DESIGN_NAME).v
+
+verify_scan: $(FINAL_ODB)
+	python3 scripts/scan_shift_check.py $(BUILD)/final/$(DESIGN_NAME).v --work build/verif/scan_shift_$(notdir $(BUILD))
+
+verify_slvt: $(FINAL_ODB)
 	SLVT_SHARE_DB=$(FINAL_ODB) $(OPENROAD) scripts/slvt_share.tcl
 
 verify_gds: $(GDS)
