@@ -145,3 +145,21 @@ folder, one file per run.
      - 
      - 
      - 
+   * - F2
+     - whole sign-off, new ECO stage (failed)
+     - 16
+     - +15.1
+     - 0
+     - -3.8 (FF)
+     - 
+     - 20,120
+     - 49,712 placed cells
+   * - F3
+     - whole sign-off after the ECO round, SIGNOFF PASS
+     - 16
+     - +21.9
+     - 0
+     - +8.3 (FF)
+     - 
+     - 0
+     - 7,711 (49,856 placed cells)

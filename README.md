@@ -11,67 +11,87 @@ the SS corner, with 11 SRAM macros.
 
 ![Routed layout](doc/bseg_layout.png)
 
-The picture shows the routed design of run R1: the west column holds ingress and
-queues, then the flow-state macros with the lane channel between them, the histogram macros
-and middle logic, and the burst-list macros to the east. The northeast corner is the keep-out.
+The picture shows metal M3 to M7 of the final GDS of run F3, drawn by `make picture`. The
+grid's M5 and M7 straps run north to south and its M6 straps east to west over the whole core.
+Signal wiring is dense over the logic columns (ingress and queues in the west, the lane channel,
+the middle region) and sparse over the eleven macros, and the northeast corner is the keep-out.
 
-**Status: not signed off.** Closed: the RTL with its bench (all eight runs pass, one packet a
-cycle sustained), coverage and mutants, and the placed design at the real clock (setup met at SS
-with ideal clocks, floorplan and scan targets held, early sign-off passing). The design is also
-routed with no router violation and no antenna violation (run R1); by the flow's own extraction
-it meets setup at SS by 10.2 ps and misses hold at FF by 0.1 ps, and the sign-off command's
-timing group on that database (run T1) passes slack, corners and clocks in both modes at SS, TT
-and FF (setup +17.4 ps, hold +0.09 ps). Open: 11 macro clock-tap nets without parasitics, three
-pins 11 ps over the slew limit, the GDS, the rest of the sign-off run and the project's checks
-on the final netlist and GDS. Every open item is a
-row of `signoff/pending`. RTL freeze has not been declared.
+**Status: not signed off.** The sign-off command passes on the routed design: run F3 gave
+SIGNOFF PASS with every group in both modes (`func` and `shift`) at SS, TT and FF. The
+project's own checks are not all met on that database. The four-state reset check on the
+final netlist found `scan_out[4]` unknown after reset, because chain 4 ended on a flop that
+reset sets but that loads unknown data again. The stitch now ends every chain on a reset flop
+that holds while the block is idle (commit `889c98a`), and that change is judged only in the
+next whole run. The scan shift simulation, floorplan and scan targets, SLVT share, grid tracks
+and GDS layer audit pass. Every open item is a row of `signoff/pending`.
+
+RTL freeze was declared at commit `8b27d82` (see the specification, RTL freeze). The outline
+was fixed from its scan netlist: die 257.634 x 198.180 um (51,057.9 um2), core 255.474 x
+196.020 um.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (records in `runs/`), made with the RTL and
-flow of commit `ec7d110` (QUEUE_DEPTH 16) and, for C1, the clock-tree script of `2af1e22`; R1 used the routing script of `f07ce10`. The
-scan-stitch fix of `6be2eb3` came after P2 and C1. The first placement P0 and run M2 used depth 12.
+Figures come from run F3 (records in `runs/`): the design built in an empty folder with the
+scripts of commit `238a4b5` (QUEUE_DEPTH 16), and `signoff run` on its final database. Timing
+rests on the abstract SRAM models, so slack into and out of the macros is an estimate, and so
+is the macro power.
 
-| target | required | measured | run |
-|---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | placed: worst setup slack +20.4 ps (ideal clocks) | P2 |
-| placed timing within 5% of the period | >= -55 ps | +20.4 ps | P2 |
-| sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run) | B1 |
-| placed cells | about 50,000 (limit 100,000) | 42,944 before the clock tree, QUEUE_DEPTH 16 | P2 |
-| utilization | 53% | 52.99% at floorplan | P2 |
-| outline | 1.3 : 1 | 257.6 x 198.2 um die | P2 |
-| SLVT share | at most 32% of cells | 528 of 49,506 cells (1.1%), routed | R1 |
-| coverage | 90% lines and branches | 100% lines, 98.6% branches | M3 |
-| early sign-off of the placed database | sdc, constrained, exceptions, taps pass | all pass, SIGNOFF PARTIAL | E1 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 20 of 20 | M3 |
-| setup/hold, routed, flow's own extraction (func only) | slack >= 0 | setup +10.2 ps at SS, hold -0.1 ps at FF | R1 |
-| setup/hold in every mode and corner, sign-off | slack >= 0 | setup +17.4 ps, hold +0.09 ps (func and shift, SS/TT/FF); 11 macro clock-tap nets lack parasitics | T1 |
-| static IR drop per rail | 3% | not yet run | |
-| grid tracks on M6 and M7 | at most 30% each | M6 14.1%, M7 6.3% (final database of R1) | R1 |
-| routing | no router or antenna violation | 0 and 0 | R1 |
-| placed cells, routed | about 50,000 | 49,506 (no tap, fill or decap) | R1 |
-| layers | M1 to M7 only, no M8/M9 shapes in the GDS | not yet run | |
-| DRC and LVS | no class beyond a stock block's | not yet run | |
+| target | required | measured (F3) |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, 5 not applicable |
+| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +21.9 ps (`func`), +1,076.8 ps (`shift`, 10 ns) |
+| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +8.3 ps at FF, +13.8 ps at TT, +18.2 ps at SS |
+| clock skew, port skew | sign-off bars | 66.5 ps at the registers, 28.2 ps at the port registers |
+| sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run) |
+| placed cells | about 50,000 (limit 100,000) | 49,856 (no fill, decap or tap) |
+| utilization | 53% at the outline | 52.99% of the core from the scan netlist; 55.5% final |
+| outline | 1.3 : 1, fixed at RTL freeze | 257.634 x 198.180 um die, ratio 1.3000 |
+| keep-out | 25 x 25 um northeast, no cells, no M1 to M4 | floorplan check: 0 cells, 0 shapes |
+| SLVT share | at most 32% of cells | 560 of 49,856 (1.1%) |
+| coverage | 90% of lines and branches | 100% lines, 98.6% branches |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 |
+| static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 83.9 mW at TT) |
+| grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% |
+| routing | no router, antenna or DRC violation beyond a stock block's | 0 router, 0 DRC beyond stock; the kit states no antenna rules |
+| LVS (metal traced to cell pins) | no open or short | 0 opens, 0 shorts |
+| layers | M1 to M7 only, no shapes on M8, M9 or their vias | GDS layer audit: none |
+| scan | 8 chains, balanced within a domain | 7 x 1,382 or 1,383 flops on `core_clk`, 401 on `axi_clk`; shift simulation passes on all 8 |
+| four-state reset check on the final netlist | no control output unknown | fails: `scan_out[4]` unknown in 395 cycles |
+
+The SDC sets no clock-path slew limit, so the own clock-slew check does not apply; the sign-off
+electrical group holds every pin, clock pins included, to the Liberty limit (worst clock slew
+42.2 ps).
 
 ## Using the repository
 
-Tools: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout with its Python module, GNU make, Python 3, and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, used in place.
+Tools: the `signoff` command (the project's sign-off, version 1.6d), Yosys with read_slang,
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, GNU make,
+Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`,
+used in place.
 
 Test command (what CI runs):
 
     make ci
 
-This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset check, the flow through placement with the floorplan and scan target check,
-and `signoff run --early` on the placed database. It takes about 30 minutes on 8 threads
-(about 6 for the function checks and 20 for synthesis to placement), over the 20-minute aim.
+This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants` and the
+four-state reset check with its self-test, beside the flow from synthesis through placement
+with the floorplan and scan target check, then `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`,
-`gds`, and `make signoff`, which builds everything from a clean checkout and runs the whole
-sign-off and the project's own checks. `THREADS` (default 8) pins the thread count. Make
-`build/` a link to a scratch folder before the first run if the checkout is small.
+`make signoff` builds everything from a clean checkout to GDS and the hand-off views, runs
+the whole sign-off and then the project's own checks (floorplan and scan targets, four-state
+reset check and scan shift simulation on the final netlist, SLVT share, GDS layer audit), and
+fails on anything short of SIGNOFF PASS. `make signoff RECORD=--record` also renews
+`runs/signoff.csv`. The stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`,
+`route`, `eco`, `finish`, `gds` and `views`, each with its database under `build/flow/`; a
+stage is redone when the content of its inputs changes. `THREADS` (default 8) pins the thread
+count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
+a link to a scratch folder before the first run if the checkout is small.
+
+Hand-off views (`make views`): `build/flow/final/bseg.gds`, `bseg.odb`, `bseg.v`, `bseg.spef`,
+`bseg.sdc`, and `build/flow/views/bseg.lef` with `bseg_SS.lib`, `bseg_TT.lib` and
+`bseg_FF.lib`. The stack-trimming script is `flow/trim_stack.py`, the layer audit
+`scripts/gds_layer_audit.py`; the per-layer track table (`grid_tracks.txt`), the clock report
+(`clock_report.txt`) and the sign-off's IR report (`build/signoff/flow/ir/`) come with the run.
 
 ## Layout of the repository
 
@@ -82,7 +102,7 @@ sign-off and the project's own checks. `THREADS` (default 8) pins the thread cou
 | `tests/` | the project's own check benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
-| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, GDS layers |
+| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, GDS layers, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table and records |
+| `runs/` | run table, records and the sign-off record `signoff.csv` |
