@@ -77,7 +77,8 @@ named by their ``+test`` name.
      - Serious
      - Grid sized with the cell power of the sustained workload, M5 kept at
        the kit's stock density, and the chip connects along every M7 strap.
-     - Sign-off ir check, per-layer track table
+     - Sign-off ir check at the workload's power, per-layer track table
+       (run F3: 1.68% on VDD, 1.65% on VSS, M6 14.1%, M7 6.3%)
    * - R9
      - A single-bank run starting on the bank's off phase had its 23rd packet
        refused.
@@ -124,6 +125,8 @@ named by their ``+test`` name.
      - Macro clock pins tapped about 40 ps early, paid from the setup slack
        into the macros.
      - Sign-off hold check at FF after the clock tree, with the buffer count
+       (run F3: +8.3 ps, macro pins 53 ps early, 6 hold buffers at the tree
+       and 199 after it)
    * - R16
      - Cell count and utilization rested on unstated counting rules.
      - Minor
