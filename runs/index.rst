@@ -163,3 +163,12 @@ folder, one file per run.
      - 
      - 0
      - 7,711 (49,856 placed cells)
+   * - F4
+     - make signoff from an empty folder, SIGNOFF PASS
+     - 16
+     - +21.9
+     - 0
+     - +8.3 (FF)
+     - 
+     - 0
+     - 7,711 (49,856 placed cells)
