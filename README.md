@@ -16,8 +16,9 @@ grid's M5 and M7 straps run north to south and its M6 straps east to west over t
 Signal wiring is dense over the logic columns (ingress and queues in the west, the lane channel,
 the middle region) and sparse over the eleven macros, and the northeast corner is the keep-out.
 
-**Status: not signed off.** The sign-off command passes on the routed design: run F3 gave
-SIGNOFF PASS with every group in both modes (`func` and `shift`) at SS, TT and FF. The
+**Status: not signed off.** The sign-off command passes on the routed design: `make signoff`
+from an empty build folder (run F4) gave SIGNOFF PASS with every group in both modes (`func`
+and `shift`) at SS, TT and FF, and reproduced run F3 exactly. The
 project's own checks are not all met on that database. The four-state reset check on the
 final netlist found `scan_out[4]` unknown after reset, because chain 4 ended on a flop that
 reset sets but that loads unknown data again. The stitch now ends every chain on a reset flop
@@ -31,12 +32,13 @@ was fixed from its scan netlist: die 257.634 x 198.180 um (51,057.9 um2), core 2
 
 ## Targets and measured results
 
-Figures come from run F3 (records in `runs/`): the design built in an empty folder with the
-scripts of commit `238a4b5` (QUEUE_DEPTH 16), and `signoff run` on its final database. Timing
+Figures come from runs F3 and F4 (records in `runs/`), which built the design in an empty
+folder with the scripts of commit `238a4b5` (QUEUE_DEPTH 16) and gave identical netlists and
+sign-off figures. Timing
 rests on the abstract SRAM models, so slack into and out of the macros is an estimate, and so
 is the macro power.
 
-| target | required | measured (F3) |
+| target | required | measured (F3, F4) |
 |---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, 5 not applicable |
 | core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +21.9 ps (`func`), +1,076.8 ps (`shift`, 10 ns) |
