@@ -172,3 +172,12 @@ folder, one file per run.
      - 
      - 0
      - 7,711 (49,856 placed cells)
+   * - F5
+     - routed; ECO stage stopped (GRT-0116), reverted
+     - 16
+     - +0.3 (global route)
+     - 
+     - +4.6 (global route)
+     - congestion in the ECO's incremental route
+     - 0 (router)
+     - 
