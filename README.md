@@ -18,12 +18,14 @@ the middle region) and sparse over the eleven macros, and the northeast corner i
 
 **Status: not signed off.** The sign-off command passes on the routed design: `make signoff`
 from an empty build folder (run F4) gave SIGNOFF PASS with every group in both modes (`func`
-and `shift`) at SS, TT and FF, and reproduced run F3 exactly. The
-project's own checks are not all met on that database. The four-state reset check on the
-final netlist found `scan_out[4]` unknown after reset, because chain 4 ended on a flop that
-reset sets but that loads unknown data again. The stitch now ends every chain on a reset flop
-that holds while the block is idle (commit `889c98a`), and that change is judged only in the
-next whole run. The scan shift simulation, floorplan and scan targets, SLVT share, grid tracks
+and `shift`) at SS, TT and FF, and reproduced run F3 exactly.
+
+The project's own checks are not all met on that database. The four-state reset check on the
+final netlist finds `scan_out[4]` unknown after reset, because chain 4 ends on a flop that
+reset sets but that loads unknown data again. Ending every chain on a reset flop with a clock
+enable cured that on the routed netlist of run F5, but that build's ECO round stopped on
+congestion in its incremental global route, so the rule was reverted and the miss stays open.
+The scan shift simulation, floorplan and scan targets, SLVT share, grid tracks, clock report
 and GDS layer audit pass. Every open item is a row of `signoff/pending`.
 
 RTL freeze was declared at commit `8b27d82` (see the specification, RTL freeze). The outline
@@ -34,13 +36,13 @@ was fixed from its scan netlist: die 257.634 x 198.180 um (51,057.9 um2), core 2
 
 Figures come from runs F3 and F4 (records in `runs/`), which built the design in an empty
 folder with the scripts of commit `238a4b5` (QUEUE_DEPTH 16) and gave identical netlists and
-sign-off figures. Timing
-rests on the abstract SRAM models, so slack into and out of the macros is an estimate, and so
-is the macro power.
+sign-off figures. The RTL, constraints and flow scripts of the current commit are those of
+`238a4b5`. Timing rests on the abstract SRAM models, so slack into and out of the macros is
+an estimate, and so is the macro power.
 
 | target | required | measured (F3, F4) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, 5 not applicable |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (F4: 29 groups passed, 5 not applicable) |
 | core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +21.9 ps (`func`), +1,076.8 ps (`shift`, 10 ns) |
 | hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +8.3 ps at FF, +13.8 ps at TT, +18.2 ps at SS |
 | clock skew, port skew | sign-off bars | 66.5 ps at the registers, 28.2 ps at the port registers |
@@ -78,6 +80,7 @@ Test command (what CI runs):
 This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants` and the
 four-state reset check with its self-test, beside the flow from synthesis through placement
 with the floorplan and scan target check, then `signoff run --early` on the placed database.
+It took 15 minutes 53 seconds here with `THREADS=4`, beside other runs.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks (floorplan and scan targets, four-state
