@@ -147,9 +147,11 @@ netlist. ``scan_en`` is high during shift and also enables every clock gate.
 Both reset pins must be held high during shift and capture, because the reset
 synchronizers are not on a chain.
 
-The chain lengths are set by scan insertion and are not yet known. With about
-9,000 flops we expect about 1,200 flops on each core chain and about 450 on
-chain 7, so one load takes about 12 us at 10 ns.
+Chains 0 to 6 hold 1,383 or 1,382 flops each and chain 7 holds 401 (run F4),
+so one load takes about 13.8 us at 10 ns. ``scan_out`` has a meaning only in
+the ``shift`` mode. In functional operation after reset it can be unknown in
+simulation (``scan_out[4]`` of run F4 is), so the chip must not observe it
+outside test.
 
 Using the block
 ---------------
