@@ -98,3 +98,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_packets_per_kilocycle"
 min = 1000
+
+# outline fixed at RTL freeze: 1.3 : 1, the frozen scan netlist's cells and
+# macros at 53% of the core, die 257.634 x 198.180 um
+[[goal]]
+figure = "die_area_um2"
+min = 51000
+max = 51060
