@@ -1,4 +1,5 @@
-# Timing ECO on the routed database: only new and resized cells move.
+# Timing ECO on the routed database: only new and resized cells move, and
+# only the nets on them lose their wires. eco_route.tcl routes them again.
 source $::env(FLOW_DIR)/common.tcl
 load_checkpoint $::env(ROUTE_ODB)
 set ::clock_tree_built 1
@@ -6,16 +7,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# The routed database passes on as it is unless a round below replaces it. It
-# is written before extraction, which drops the router's patches from it.
-save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
-
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(TECH_DIR)/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/routed.spef
 read_spef $::env(OUT_DIR)/routed.spef
+
+# The routed database passes on as it is unless a round below replaces it.
+save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
+file delete $::env(OUT_DIR)/placed.odb
 
 # what the routed design still misses
 # Sign-off times one corner a session, and the input delays follow the
@@ -39,70 +35,90 @@ set block [ord::get_db_block]
 
 if {$setup >= 0 && $hold >= $hold_trigger && $slew_count == 0 && $cap_count == 0} {
   puts $report "nothing to repair; the routed database is passed on unchanged"
-} else {
-  # remember every cell before the repair
-  set before [dict create]
-  set status [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-
-  global_route -start_incremental
-  repair_design
-  set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
-  unset_dont_use $slvt_cells
-  repair_timing -setup -setup_margin $setup_margin
-  set_dont_use $slvt_cells
-  set delay_cells [get_lib_cells {*/HB*xp*_ASAP7_75t_L */HB*xp*_ASAP7_75t_R}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $delay_cells
-
-  # new and resized cells may move in legalization
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus PLACED
-    incr changed
-  }
-  detailed_placement
-
-  # The detailed router routes every net from its guide and sees the old wires
-  # only as other shapes: with just the touched nets unrouted, its first pass
-  # met 1.44 million violations. So every signal net loses its wires, and the
-  # whole design is routed again from the incremental global route.
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[dict exists $status [$inst getName]]} {
-      $inst setPlacementStatus [dict get $status [$inst getName]]
-    }
-  }
-  puts $report "$changed cells new or changed, $touched nets routed again"
-  global_route -end_incremental
-  global_connect
-  detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-  if {[check_antennas -report_file $::env(OUT_DIR)/antenna.rpt] > 0} {
-    error "antenna violations, see antenna.rpt"
-  }
-
-  save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
-
-  # timing after the round
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(TECH_DIR)/rcx_patterns.rules
-  write_spef $::env(OUT_DIR)/routed.spef
-  read_spef $::env(OUT_DIR)/routed.spef
-  eco_state $report after
+  close $report
+  exit
 }
+
+# every cell and its nets before the repair, all cells locked
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] $nets]
+  $inst setPlacementStatus LOCKED
+}
+
+# On a routed design the global router takes every routed net's wires as
+# blockages, and it also adds the routing stage's guides from the database as
+# usage when the resizer asks for routes. Each net then counts twice, which
+# overflowed M2 in run F5, so the guides go and the wires alone count.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+global_route -start_incremental
+
+repair_design
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $slvt_cells
+set delay_cells [get_lib_cells {*/HB*xp*_ASAP7_75t_L */HB*xp*_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+
+# new and resized cells may move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus PLACED
+  lappend changed $inst
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 1]
+  }
+}
+
+# nets on new, resized or moved cells, and on cells the repair removed
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name cell} $before {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed
+  foreach net_name [lindex $cell 2] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net_name $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion.rpt
+global_connect
+
+# Pin access of the new cells for the routing session; every net is still
+# regular here, since the router crashed writing access points back with the
+# kept nets made special.
+pin_access
+puts $report "[llength $changed] cells new or changed, $removed removed, [dict size $touched] nets to route again"
 close $report
+save_checkpoint $::env(OUT_DIR)/placed.odb

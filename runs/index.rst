@@ -181,3 +181,12 @@ folder, one file per run.
      - congestion in the ECO's incremental route
      - 0 (router)
      - 
+   * - F6
+     - ECO round on the routed F3 and F5 databases
+     - 16
+     - +9.7 (F3), +12.2 (F5), flow's own
+     - 
+     - +8.4 (F3), +7.9 (F5), flow's own
+     - 0 in the round's global route
+     - 0 (router)
+     - 
