@@ -38,16 +38,17 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [list 7 axi_clk [serpentine [dict get $domains axi_clk] $band]]
 
-# Each chain ends on the last flop of its run that a synchronous reset clears
-# outright, so scan_out is known in functional mode after reset. Yosys keeps
-# the register's cell type in its name; a clock-enabled reset ($_SDFFCE_)
-# does not qualify.
+# Each chain ends on a flop that reset clears and that holds its value while
+# the block is idle, so scan_out is known in functional mode after reset: the
+# last flop of its run with a synchronous reset over a clock enable. Yosys
+# keeps the register's cell type in its name. A plain reset flop ($_SDFF_)
+# can load unknown data again in the next cycle, as one chain end did.
 set ends {}
 foreach entry $chains {
   lassign $entry chain clock flops
   set end -1
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {[regexp {\$_SDFFE?_P} [[lindex $flops $index] getName]]} {
+    if {[regexp {\$_SDFFE_P} [[lindex $flops $index] getName]]} {
       set end $index
       break
     }
