@@ -158,11 +158,11 @@ ci_checks:
 	python3 scripts/reset_x_check.py
 	python3 scripts/reset_x_check.py --self-test
 
-# layout picture for the README, from the final GDS: M3 to M7 and the die
-# outline, since the M1 and M2 rails cover the rows at this scale
-picture: $(GDS)
-	klayout -zz -r scripts/layout_picture.py -rd layout=$(GDS) -rd tech=$(BUILD)/tech/asap7_m7.lyt \
-	  -rd out=doc/bseg_layout.png -rd width=800 -rd layers="30/0 40/0 50/0 60/0 70/0 235/0"
+# floorplan picture for the README, from the final DEF
+picture: $(FINAL_ODB)
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final/$(DESIGN_NAME).def \
+	  -rd tech=$(BUILD)/tech/asap7_m7.lyt -rd out=doc/bseg_layout.png -rd width=800 \
+	  > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
 
 # own checks on the final netlist, database and GDS
 verify_netlist: verify_reset_x verify_scan verify_slvt
