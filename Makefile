@@ -134,16 +134,27 @@ $(GDS): $(BUILD)/gds/inputs.sha256
 	  || { tail -20 $(BUILD)/gds/gds.log; exit 1; }
 gds: $(GDS)
 
-# hand-off views: abstract LEF and one Liberty model a corner, each corner in
-# a session of its own
+# hand-off views: the constraints of each mode and a Liberty model of each
+# corner, each in a session of its own, the abstract LEF with the SS model,
+# and copies of the final database, netlist, parasitics and GDS
 VIEW_CORNERS := SS TT FF
-VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_NAME)_$(corner).lib)
-$(eval $(call digest,views,flow/views.tcl flow/common.tcl constraints/bseg_func.sdc $(FINAL_ODB),,$(FINAL_ODB)))
+VIEW_MODES := func shift
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_NAME)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(BUILD)/views/$(DESIGN_NAME)_$(mode).sdc) \
+  $(foreach kind,odb v spef gds,$(BUILD)/views/$(DESIGN_NAME).$(kind))
+$(eval $(call digest,views,flow/views.tcl flow/common.tcl constraints/bseg_func.sdc constraints/bseg_shift.sdc $(FINAL_ODB),,$(FINAL_ODB)))
 $(BUILD)/views/$(DESIGN_NAME)_%.lib: $(BUILD)/views/inputs.sha256
 	@mkdir -p $(@D)
 	OUT_DIR=$(CURDIR)/$(@D) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
-views: $(VIEWS) $(GDS)
+$(BUILD)/views/$(DESIGN_NAME)_%.sdc: $(BUILD)/views/inputs.sha256
+	@mkdir -p $(@D)
+	OUT_DIR=$(CURDIR)/$(@D) VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+$(BUILD)/views/$(DESIGN_NAME).%: $(FINAL_ODB) $(GDS)
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(@F) $@
+views: $(VIEWS)
 
 # continuous integration: the design checks beside the flow to placement with
 # its floorplan targets, then the early sign-off of the placed database

@@ -3,17 +3,161 @@ Arugula-BSEG integration notes
 
 Arugula-BSEG is delivered as a hard block, one per 400G pipeline, routed on M1
 to M7 only. Its GDS holds no shapes on M8, M9 or the vias that reach them. The
-hand-off views are the GDS, LEF, Liberty, gate netlist, SPEF and SDC of the
-signed-off database. The port behaviour is given in the interface
-specification, and the sizes and budgets behind these notes in the
-specification.
+port behaviour is given in the interface specification, and the sizes and
+budgets behind these notes in the specification. Measured figures come from
+the final database of run F3 (commit ``238a4b5``) and will be renewed from the
+final run.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower left corner. It is
+placed unrotated (R0), and the abstract states no symmetry, so a mirrored copy
+would take the keep-out and the pin edges with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - From (um)
+     - To (um)
+   * - Die
+     - 0, 0
+     - 257.634, 198.180
+   * - Core (rows and cells)
+     - 1.080, 1.080
+     - 256.554, 197.100
+   * - Northeast keep-out
+     - 232.634, 173.180
+     - 257.634, 198.180
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.024 by 0.084 um at the die edge, on M4
+on the west and east edges and on M5 on the south edge. The north edge has no
+pins, and the collector pins on the east edge all lie below the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 64
+
+   * - Edge
+     - Pins
+     - Layer
+     - Ports
+   * - West
+     - 66
+     - M4
+     - ``md_valid``, ``md_ready``, ``md_data[63:0]``
+   * - East
+     - 143
+     - M4
+     - ``col_req_valid``, ``col_req_ready``, ``col_req_flow[9:0]``,
+       ``col_tvalid``, ``col_tready``, ``col_tdata[127:0]``, ``col_tlast``
+   * - South
+     - 127
+     - M5
+     - ``axil_`` ports, ``core_clk``, ``axi_clk``, ``core_rst_n``,
+       ``axi_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The position of every pin is listed at the end of these notes.
+
+Keep-out
+--------
+
+The 25 x 25 um square at the northeast corner holds no cells of the block and
+no wiring on M1 to M4, and the chip places its process and thermal monitor
+there. The abstract LEF leaves the square open on M1 to M4 and obstructs it on
+M5 to M7. The monitor's pins and wires must stay on M1 to M4 inside the square
+or reach it from the north or the east. The block's grid crosses the square on
+M5 to M7 as the table shows, and no signal wire of the block crosses it on any
+layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Shapes of the block over the keep-out (run F3)
+   * - M1 to M4
+     - None.
+   * - M5
+     - 5 VDD and 5 VSS straps, 0.12 um wide, north to south between x = 233.520
+       and 255.432 um. They end at y = 193.308 um.
+   * - M6
+     - 4 VDD and 4 VSS straps, 0.288 um wide, east to west between y = 176.436
+       and 193.308 um.
+   * - M7
+     - One VSS strap (x = 243.808 to 244.352 um) and one VDD strap
+       (x = 244.576 to 245.120 um), each over the whole height of the core.
+   * - V5, V6
+     - 40 via arrays between M5 and M6 and 8 between M6 and M7, where the
+       straps cross.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at TT
+and 0.77 V at FF. Its supply pins are the M7 straps of its grid, which run
+north to south over the whole core. The chip's M7 straps must land on every
+one of them, at the same pitch and offset, so that they join the block's
+straps along their whole length. The abstract leaves the column of every strap
+open on M7 for this, and no other wire of the block lies in those columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - M7 straps (run F3)
+     - VSS
+     - VDD
+     - Both
+   * - Count
+     - 12
+     - 12
+     -
+   * - Width (um)
+     - 0.544
+     - 0.544
+     -
+   * - First centre, x from the die origin (um)
+     - 6.480
+     - 7.248
+     -
+   * - Last centre (um)
+     - 244.080
+     - 244.848
+     -
+   * - Pitch per net (um)
+     - 21.600
+     - 21.600
+     -
+   * - Extent in y (um)
+     -
+     -
+     - 1.071 to 197.109
+
+The first VSS centre is 5.400 um from the core's west edge, and each VDD strap
+stands 0.768 um east of its VSS strap (0.224 um apart). A chip grid on a
+21.6 um pitch per net with these offsets lands on every strap.
+
+On the sustained workload the block takes 83.9 mW at TT (run F3). This
+includes 34 mW of macro power at full load (4 mW for each of the four list
+macros, 3 mW for each flow-state macro, 2 mW for each histogram macro), which
+is an estimate because the macros carry no characterized power. Fed along every
+M7 strap, the block's own static drop at that power is 1.68% on VDD and 1.65%
+on VSS (run F3), within its budget of 3% per rail. Fed only at the strap ends
+the drop would be several times larger. The chip's drop up to the straps adds
+to the block's, so it must be budgeted at the chip level.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 14 12 74
 
    * - Clock
      - Period
@@ -27,20 +171,65 @@ Clocks
        coincide with every other rising edge of ``core_clk``.
 
 The two clocks are related, and the block times the paths between them as
-ordinary one-cycle paths without synchronizers. The chip must therefore keep
-the skew between the ``core_clk`` and ``axi_clk`` pins of the block within
-20 ps in either direction, at every corner. The block's constraints add this
-limit to the setup and hold uncertainty of the paths between the clocks. A
-divider that drifts past the limit, or a free-running ``axi_clk``, breaks the
-block. In scan shift both clocks run at 10 ns.
+ordinary one-cycle paths without synchronizers. The block assumes that the
+``core_clk`` and ``axi_clk`` pins arrive within 20 ps of each other in either
+direction at every corner, and its constraints add this to the setup and hold
+uncertainty of the paths between the clocks. A divider that drifts past the
+limit, or a free-running ``axi_clk``, breaks the block. In scan shift both
+clocks run at 10 ns.
+
+The clock trees inside the block start at the pins. The table gives the
+insertion delay to the registers as the Liberty models state it and the mean
+arrival at the registers, from which the port budgets count. The chip should
+clock the flops that talk to the block that much later than the block's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 22 22
+
+   * - Clock
+     - Corner
+     - Insertion delay, models (ps)
+     - Mean register arrival (ps)
+     - Pin load, SS model (fF)
+   * - ``core_clk``
+     - SS
+     - 240 to 370
+     - 303
+     - 24.2
+   * - ``core_clk``
+     - TT
+     - 182 to 286
+     - 236
+     -
+   * - ``core_clk``
+     - FF
+     - 149 to 241
+     - 197
+     -
+   * - ``axi_clk``
+     - SS
+     - 352 to 435
+     - 364
+     - 0.8
+   * - ``axi_clk``
+     - TT
+     - 248 to 290
+     - 258
+     -
+   * - ``axi_clk``
+     - FF
+     - 189 to 212
+     - 197
+     -
 
 Port budgets
 ------------
 
-The chip must meet these external delays, which the block was closed
-against. Each is the share of the ``core_clk`` or ``axi_clk`` period taken
-outside the block, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load at each
-pin.
+The chip must meet these external delays, which the block was closed against.
+Each is the share of the clock period taken outside the block, counted from
+the mean clock arrival at the block's registers, with a ``BUFx4_ASAP7_75t_R``
+driver and a 4 fF load at each pin. Minimum input and output delays are 0.
 
 .. list-table::
    :header-rows: 1
@@ -72,86 +261,175 @@ pin.
      - 4,000
      - Tester budget.
 
+The Liberty models were checked against these budgets when they were written.
+The table gives the worst slack of each group of ports in the model and in
+sign-off (run F3, ``func`` mode). The model leaves out the input driver and
+the 5% OCV derate, which the chip applies itself, so its input slack is larger
+than sign-off's. Its output setup slack agrees with sign-off's within 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - Input setup at SS, model / sign-off (ps)
+     - Output setup at SS, model / sign-off (ps)
+     - Input hold at FF, model / sign-off (ps)
+   * - ``md_``
+     - 398 / 339
+     - 321 / 319
+     - 46 / 19
+   * - ``col_``
+     - 140 / 78
+     - 100 / 101
+     - 60 / 48
+   * - ``axil_``
+     - 849 / 788
+     - 889 / 894
+     - 34 / 11
+   * - ``scan_``
+     - 473 / 418
+     - 316 / 320
+     - 33 / 10
+
 Resets
 ------
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low, and each is
-synchronized inside the block. They may come from one chip reset or from two,
-and their minimum lengths are given in the interface specification. A reset
-of the AXI domain alone keeps traffic flowing with the reset values of
-thresholds and enables, and a reset of the core domain alone keeps the
-registers. Software should poll STATUS.``core_ready`` after a core reset
-before it reads histograms.
+synchronized inside the block. They may come from one chip reset or from two.
+Each may be asserted alone or with the other, in any cycle, so the chip needs
+no order between them. The clocks must run during a reset.
 
-The receiver of the collector stream must be reset with ``core_rst_n``. A
-core reset ends a response without ``col_tlast``, and a receiver that is not
-reset would join the cut response to the next one. The AXI master must
-likewise be reset with ``axi_rst_n``, since its outstanding transactions are
-dropped.
-
-Supply
-------
-
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M7
-straps of its grid, which run north to south over the whole block. The chip
-must connect to every M7 strap along its whole length. The block's static drop
-budget of 3% per rail assumes this connection, and fed only at the strap ends
-the drop would be several times larger. That 3% is the block's own share,
-measured from its M7 straps, so the chip's drop up to the straps must be
-budgeted at the chip level on top of it. The block takes at most 30% of the
-M6 and M7 tracks for its grid.
-
-The macros carry no characterized power. The grid was sized with 34 mW of
-macro power at full load and 20 to 35 mW of cell power under sustained
-traffic, and these figures are estimates.
-
-Floorplan
----------
-
-The outline was fixed at RTL freeze from the scan netlist at 53% utilization:
-the die is 257.634 um wide and 198.180 um tall (51,057.9 um2), and the core
-sits 1.08 um inside it. The block's views are the abstract LEF, a Liberty
-model for each of SS, TT and FF, the netlist, SPEF, SDC and GDS, all written
-by ``make views`` from the final database.
+When a reset pin falls, the ready and valid outputs of its domain fall at
+once, before any clock edge. After the pin rises, the synchronizer releases on
+the second rising edge of the domain's clock, and the domain's flops leave
+reset one edge later. The core then clears its macros before it takes
+traffic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 24 58
 
-   * - Edge
-     - Pins
-   * - West
-     - ``md_valid``, ``md_ready``, ``md_data``.
-   * - East
-     - ``col_req_``, ``col_t`` ports, all below the northeast keep-out.
-   * - South
-     - ``axil_`` ports, ``core_clk``, ``axi_clk``, ``core_rst_n``,
-       ``axi_rst_n``, ``scan_`` ports.
-   * - North
-     - None.
+   * - Reset
+     - Minimum length
+     - After release
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - ``md_ready`` and ``col_req_ready`` stay low and STATUS.``core_ready``
+       reads 0 for at most 300 ``core_clk`` cycles.
+   * - ``axi_rst_n``
+     - 2 ``axi_clk`` cycles
+     - The register block answers as soon as its domain leaves reset, with
+       thresholds and enables at their reset values.
 
-A 25 x 25 um square at the northeast corner of the block holds no cells of
-the block and no routing on M1 to M4, and the chip places its process and
-thermal monitor there. The block's grid straps on M5 to M7 cross it. The
-monitor's own pins and wires must stay on M1 to M4 inside the square or reach
-it from the north or east.
+A reset of the AXI domain alone keeps traffic flowing with the reset values of
+thresholds and enables, and a reset of the core domain alone keeps the
+registers. Software should poll STATUS.``core_ready`` after a core reset
+before it reads histograms. The receiver of the collector stream must be reset
+with ``core_rst_n``, because a core reset ends a response without
+``col_tlast``. The AXI master must likewise be reset with ``axi_rst_n``, since
+its outstanding transactions are dropped.
 
 Scan
 ----
 
 Every flop of the block is a scan flop except the two reset synchronizers.
-There are eight chains with ``scan_in[i]`` and ``scan_out[i]``: chains 0 to 6
-on ``core_clk`` and chain 7 on ``axi_clk``. The scan flops have only a QN
-output, so a chain can invert its data, and the test patterns must follow the
-netlist. ``scan_en`` is high during shift and also enables every clock gate.
-Both reset pins must be held high during shift and capture, because the reset
-synchronizers are not on a chain.
+There are eight chains. The scan flops have only a QN output, so a chain can
+invert its data, and the test patterns must follow the netlist.
 
-Chains 0 to 6 hold 1,383 or 1,382 flops each and chain 7 holds 401 (run F4),
-so one load takes about 13.8 us at 10 ns. ``scan_out`` has a meaning only in
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chain
+     - Clock
+     - Flops (run F3)
+   * - 0 to 6 (``scan_in[6:0]``, ``scan_out[6:0]``)
+     - ``core_clk``
+     - 1,382 or 1,383 each
+   * - 7 (``scan_in[7]``, ``scan_out[7]``)
+     - ``axi_clk``
+     - 401
+
+``scan_en`` is high during shift and also enables every clock gate. Both
+clocks shift at 100 MHz (10 ns), so one load of the longest chain takes about
+13.8 us. Both reset pins must be held high during shift and capture, because
+the reset synchronizers are not on a chain. ``scan_out`` has a meaning only in
 the ``shift`` mode. In functional operation after reset it can be unknown in
-simulation (``scan_out[4]`` of run F4 is), so the chip must not observe it
+simulation (``scan_out[4]`` of run F3 is), so the chip must not observe it
 outside test.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views/`` from the final
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``bseg.gds``
+     - Layout, M1 to M7 only.
+   * - ``bseg.odb``
+     - Final OpenROAD database.
+   * - ``bseg.v``
+     - Gate netlist, with fill, decap and tap cells and without supply ports.
+   * - ``bseg.spef``
+     - Parasitics of every routed net.
+   * - ``bseg_func.sdc``, ``bseg_shift.sdc``
+     - Constraints of each mode as the block was closed, in ps and fF. The
+       port delays name the register clock pin nearest the mean arrival as
+       their reference pin.
+   * - ``bseg.lef``
+     - Abstract on M1 to M7, with the signal pins, the M7 supply straps as
+       pins, and the obstructions described above.
+   * - ``bseg_SS.lib``, ``bseg_TT.lib``, ``bseg_FF.lib``
+     - Timing model of the ``func`` mode at each corner, each written in a
+       session of its own.
+   * - ``views_SS.txt``, ``views_TT.txt``, ``views_FF.txt``
+     - Each model's port arcs against the budgets above.
+
+The kit's extraction rules hold a single RC model, so there is no maximum or
+minimum RC corner. One SPEF, extracted with the flow's seven-metal rules,
+serves SS and FF alike, and sign-off also times all three corners with one
+extraction. The chip must add its own RC margin. The flow's rules give 4.6%
+more wire capacitance than the kit's own file, with which sign-off extracts
+(62.6 against 59.9 pF in run F3), so timing on the hand-off SPEF is slightly
+pessimistic. With it and ``bseg_func.sdc`` the worst setup slack at SS is
++10.6 ps, against +21.9 ps in sign-off, and the worst hold slack at FF is
++8.9 ps, against +8.3 ps.
+
+The Liberty models leave out these arcs:
+
+* A minimum clock-to-output. Each output has one table, the late one, so a
+  chip hold check on the block's outputs with the model is optimistic. In
+  sign-off the outputs keep at least 52 ps of hold slack at FF with a minimum
+  output delay of 0.
+* The removal check of ``core_rst_n`` and ``axi_rst_n``. Their release is
+  modelled as a setup check to ``core_clk``, and removal is not timed, because
+  the synchronizers resolve a late release.
+* Every arc of ``scan_en``, which the ``func`` mode holds low, and the whole
+  ``shift`` mode. Test timing is checked with the netlist, the SPEF and
+  ``bseg_shift.sdc``.
+* The unread inputs ``axil_araddr[1:0]``, ``axil_awaddr[1:0]`` and
+  ``md_data[63:59]``, and the constant outputs ``axil_bresp[1:0]`` and
+  ``col_tdata[127:99]``, which have no timing path.
+* The 20 ps relation between the two clock pins, which Liberty cannot state.
+
+Estimates
+---------
+
+The macros have abstract models with a typical view only and carry no
+characterized power, so every figure that rests on them is an estimate. These
+are the setup and hold slack of the paths into and out of the macros, which
+sign-off times with twice the usual derate, the 34 mW of macro power, the
+83.9 mW in total and the static drop. The block's worst setup path (+21.9 ps
+at SS in run F3) runs between flops in an update lane and does not rest on
+the macro models. Neither do the port figures, since every port is registered
+next to its pins.
 
 Using the block
 ---------------
@@ -171,3 +449,8 @@ interface specification gives their exact rules:
 * A 64-bit histogram counter is read low word first, and the next read of the
   high word completes the same snapshot.
 * Histogram reads answer SLVERR while the core is in reset or initializing.
+
+Pin positions
+-------------
+
+.. include:: integration_pins.rst

@@ -92,11 +92,13 @@ stage is redone when the content of its inputs changes. `THREADS` (default 8) pi
 count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
 a link to a scratch folder before the first run if the checkout is small.
 
-Hand-off views (`make views`): `build/flow/final/bseg.gds`, `bseg.odb`, `bseg.v`, `bseg.spef`,
-`bseg.sdc`, and `build/flow/views/bseg.lef` with `bseg_SS.lib`, `bseg_TT.lib` and
-`bseg_FF.lib`. The stack-trimming script is `flow/trim_stack.py`, the layer audit
-`scripts/gds_layer_audit.py`; the per-layer track table (`grid_tracks.txt`), the clock report
-(`clock_report.txt`) and the sign-off's IR report (`build/signoff/flow/ir/`) come with the run.
+Hand-off views (`make views`), all in `build/flow/views/`: `bseg.gds`, `bseg.odb`, `bseg.v`
+and `bseg.spef` copied from the final stage, `bseg_func.sdc` and `bseg_shift.sdc`, the abstract
+`bseg.lef`, and `bseg_SS.lib`, `bseg_TT.lib` and `bseg_FF.lib` for the `func` mode. The
+integration notes describe them and what they leave out. The stack-trimming script is
+`flow/trim_stack.py`, the layer audit `scripts/gds_layer_audit.py`; the per-layer track table
+(`grid_tracks.txt`), the clock report (`clock_report.txt`) and the sign-off's IR report
+(`build/signoff/flow/ir/`) come with the run.
 
 ## Layout of the repository
 
@@ -107,7 +109,7 @@ Hand-off views (`make views`): `build/flow/final/bseg.gds`, `bseg.odb`, `bseg.v`
 | `tests/` | the project's own check benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
-| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, GDS layers, layout picture |
+| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, GDS layers, layout picture, integration tables |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, records and the sign-off record `signoff.csv` |
