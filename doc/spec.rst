@@ -587,6 +587,58 @@ path needs it, within 32% of cells.
 Hold is checked at FF with 8 ps uncertainty. Paths between ``core_clk`` and
 ``axi_clk`` carry the skew allowance in addition (see Clocks and resets).
 
+Seven-metal stack
+-----------------
+
+The product drops M8 and M9. The flow writes its technology views from the
+installed kit at build time with ``flow/trim_stack.py``, into the build
+folder, and the repository holds no copy of a kit file. The script removes M8,
+M9 and the vias that reach them (V7, V8 and V9). It removes the kit's Pad
+layer too, which sits on V9 and would otherwise become a routing layer
+directly above M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Kit view
+     - What the script removes
+   * - Technology LEF
+     - The layers V7, M8, V8, M9, V9 and Pad, the vias VIA78, VIA89 and
+       VIA9Pad, and the via rules M8_M7, M9_M8 and Pad_M9.
+   * - RC data of the placer and resizer
+     - The via resistances of V7 and V8. The kit gives M8 and M9 no wire
+       values.
+   * - Extraction rules
+     - The layer count falls from 10 to 7. Every table of metals 8 to 10 and
+       every table of a lower metal against a layer above M7 is dropped, and
+       so are M7's tables with layers both below and above it. M7's tables
+       against layers above it are left empty, as the kit writes its own top
+       metal.
+   * - Routing tracks
+     - The tracks of M8, M9 and Pad.
+   * - KLayout layer map
+     - The drawing, label and pin layers of M8 and M9, the cut layers V7, V8
+       and V9, their connections and their symbols. The paths are pointed at
+       the installed kit, and the LEF list at the trimmed technology LEF and
+       the cell and macro LEFs.
+
+Everything else passes unchanged: the layers up to M7 and V6 with their
+widths, spacings, pitches and resistances, their vias and via rules, the RC
+values of M1 to M7 and V1 to V6, and every extraction table among M1 to M7.
+The cell and macro views and the kit's DRC and LVS decks are read in place,
+so the stock decks still apply. The script stops if the LEF still names a
+removed layer, if the rules hold a table above M7, or if the layer map still
+holds M8, M9, V7, V8 or V9. The routing range of M2 to M7 is a flow setting
+and not part of the trim, and the GDS layer audit checks the result.
+
+The extraction tables are copied unchanged, but OpenRCX finds 4.6% more wire
+capacitance with the trimmed rules than with the kit's own file on the same
+layout (62.6 against 59.9 pF on the final database of run F3). Sign-off
+extracts with the kit's file, so the flow's timing is the more pessimistic.
+With the flow's parasitics the worst setup slack at SS is +10.6 ps, against
++21.9 ps in sign-off. We have not traced the difference to a table.
+
 Power grid
 ----------
 
