@@ -58,7 +58,8 @@
       "+test=axi",
       "+test=saturate",
       "+test=resets",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=high_word"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,6 +19,12 @@ package bseg_model_pkg;
   localparam bit [11:0] ADDR_THRESH = 12'h040;
   localparam bit [11:0] ADDR_HIST = 12'h800;
 
+  // Load of one word into every histogram macro model at the next core clock edge. The bench
+  // uses it to start a counter near 2^32, which no run of practical length reaches by counting.
+  bit        hist_word_load = 1'b0;
+  bit [5:0]  hist_word_address;
+  bit [63:0] hist_word_value;
+
   // update outcomes
   localparam int DROPPED = 0;
   localparam int OPENED = 1;
@@ -134,6 +140,7 @@ package bseg_model_pkg;
     bit [31:0] threshold[CLASSES];
     bit [31:0] ctrl;
     longint unsigned count[COUNTERS];
+    longint unsigned count_base[COUNTERS];
     longint unsigned increments[COUNTERS][$];
     collector_request requests[$];
     longint unsigned packets_accepted;
@@ -166,6 +173,7 @@ package bseg_model_pkg;
       end
       for (int i = 0; i < COUNTERS; i++) begin
         count[i] = 0;
+        count_base[i] = 0;
         increments[i].delete();
       end
       for (int f = 0; f < FLOWS; f++)
@@ -291,7 +299,14 @@ package bseg_model_pkg;
       increments[index].push_back(cycle);
     endfunction
 
-    // increments of a counter from packets accepted before a cycle
+    // counter loaded directly in its macro word
+    function void load_counter(int index, longint unsigned value);
+      count[index] = value;
+      count_base[index] = value;
+      increments[index].delete();
+    endfunction
+
+    // value of a counter from packets accepted before a cycle
     function longint unsigned count_before(int index, longint unsigned cycle);
       int low;
       int high;
@@ -305,7 +320,7 @@ package bseg_model_pkg;
         else
           high = middle;
       end
-      return longint'(low);
+      return count_base[index] + longint'(low);
     endfunction
 
     // collector

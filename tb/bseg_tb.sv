@@ -347,6 +347,7 @@ module bseg_tb;
   bit write_answered = 1'b0;
   longint unsigned write_ready_cycle = 0;
   bit capture_undefined = 1'b0;
+  bit [31:0] capture_high = 32'h0;
   bit [11:0] write_address_pending[$];
   write_data_t write_data_pending[$];
   longint unsigned hist_seen[COUNTERS];
@@ -459,14 +460,16 @@ module bseg_tb;
     longint unsigned lower;
     longint unsigned upper;
     longint unsigned start;
+    bit [63:0] value;
     int index;
     bit expect_ready;
     bit expect_busy;
 
-    // every count stays below 2^32 in these runs
+    // high word from the most recent low-word read
     if (is_hist_address(item.address) && item.address[2]) begin
-      if (axil_rresp !== OKAY || (!capture_undefined && axil_rdata !== 32'h0))
-        fail($sformatf("high word at %h: %b %h, expected OKAY 0", item.address, axil_rresp, axil_rdata));
+      if (axil_rresp !== OKAY || (!capture_undefined && axil_rdata !== capture_high))
+        fail($sformatf("high word at %h: %b %h, expected OKAY %h", item.address, axil_rresp, axil_rdata,
+                       capture_high));
       return;
     end
 
@@ -487,16 +490,24 @@ module bseg_tb;
       end
       if (item.core_in_reset)
         fail($sformatf("histogram read of %h accepted in core reset answered OKAY", item.address));
-      if (item.core_resets != core_resets)
+      if (item.core_resets != core_resets) begin
+        capture_undefined = 1'b1;
         return;
+      end
       start = item.cycle > HIST_LAG ? item.cycle - HIST_LAG : 0;
       lower = model.count_before(index, start);
       upper = model.count[index];
-      if (axil_rdata < lower || axil_rdata > upper)
-        fail($sformatf("counter %h reads %0d, model allows %0d to %0d", item.address, axil_rdata, lower, upper));
-      if (axil_rdata < hist_seen[index])
-        fail($sformatf("counter %h went back from %0d to %0d", item.address, hist_seen[index], axil_rdata));
-      hist_seen[index] = axil_rdata;
+
+      // The window is far shorter than 2^32 counts, so at most one value in it has these low bits.
+      value = {upper[63:32], axil_rdata};
+      if (value > upper)
+        value = {lower[63:32], axil_rdata};
+      if (value < lower || value > upper)
+        fail($sformatf("counter %h reads %h, model allows %0d to %0d", item.address, axil_rdata, lower, upper));
+      if (value < hist_seen[index])
+        fail($sformatf("counter %h went back from %0d to %0d", item.address, hist_seen[index], value));
+      hist_seen[index] = value;
+      capture_high = value[63:32];
       return;
     end
 
@@ -705,6 +716,7 @@ module bseg_tb;
     write_answered = 1'b0;
     write_ready_cycle = 0;
     capture_undefined = 1'b0;
+    capture_high = 32'h0;
     axi_r_stalled = 1'b0;
     axi_b_stalled = 1'b0;
     #(cycles * period);
@@ -862,10 +874,13 @@ module bseg_tb;
     bit [1:0] response;
     for (int i = 0; i < COUNTERS; i++) begin
       csr_read(hist_address(i, 1'b0), data, response);
-      if (response !== OKAY || longint'(data) != model.count[i])
+      if (response !== OKAY || data != model.count[i][31:0])
         fail($sformatf("counter %h drained reads %0d (%b), model %0d", hist_address(i, 1'b0), data, response,
                        model.count[i]));
       csr_read(hist_address(i, 1'b1), data, response);
+      if (response !== OKAY || data != model.count[i][63:32])
+        fail($sformatf("counter %h drained reads high word %h (%b), model %0d", hist_address(i, 1'b1), data,
+                       response, model.count[i]));
     end
   endtask
 
@@ -1504,6 +1519,108 @@ module bseg_tb;
     end
   endfunction
 
+  // counters across 2^32
+  // Bin 0 of class 5 starts 48 counts below 2^32 in all three histograms, by a direct load of its
+  // macro word, and 100 one-packet bursts of class 5 carry it across. The low flops are zero after
+  // the reset, so the counter equals the loaded word times 16.
+  task automatic read_high_word(int index, bit [31:0] expected);
+    bit [31:0] data;
+    bit [1:0] response;
+    csr_read(hist_address(index, 1'b1), data, response);
+    if (response !== OKAY || data !== expected)
+      fail($sformatf("high word at %h reads %h (%b), expected %h", hist_address(index, 1'b1), data, response,
+                     expected));
+  endtask
+
+  task automatic read_low_word(int index, bit [31:0] expected);
+    bit [31:0] data;
+    bit [1:0] response;
+    csr_read(hist_address(index, 1'b0), data, response);
+    if (response !== OKAY || data !== expected)
+      fail($sformatf("low word at %h reads %h (%b), expected %h", hist_address(index, 1'b0), data, response,
+                     expected));
+  endtask
+
+  task automatic test_high_word();
+    bit [63:0] start_value;
+    bit [63:0] end_value;
+    bit [31:0] timestamp;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit stop;
+    int wide[HISTOGRAMS];
+
+    start_value = 64'h0000_0000_FFFF_FFD0;
+    end_value = start_value + 64'd100;
+    for (int h = 0; h < HISTOGRAMS; h++)
+      wide[h] = counter_index(h, 5, 0);
+
+    // direct load
+    drain();
+    @(negedge core_clk);
+    hist_word_address = 6'(wide[0] % 64);
+    hist_word_value = start_value >> 4;
+    hist_word_load = 1'b1;
+    @(negedge core_clk);
+    hist_word_load = 1'b0;
+    for (int h = 0; h < HISTOGRAMS; h++)
+      model.load_counter(wide[h], start_value);
+
+    // both orders before any count
+    read_high_word(wide[0], 32'h0);
+    read_low_word(wide[0], start_value[31:0]);
+    read_high_word(wide[0], 32'h0);
+
+    // reads that meet the carries into the high word
+    timestamp = 32'h0001_0000;
+    for (int p = 0; p < 26; p++)
+      for (int f = 0; f < 4; f++)
+        send(10'(40 + f), timestamp + 32'(p * 2000 + f), 14'd64, 3'd5);
+    stop = 1'b0;
+    fork
+      begin
+        wait_md_idle();
+        stop = 1'b1;
+      end
+      begin
+        while (!stop) begin
+          csr_read(hist_address(wide[$urandom_range(HISTOGRAMS - 1)], 1'b0), data, response);
+          csr_read(hist_address(wide[$urandom_range(HISTOGRAMS - 1)], 1'b1), data, response);
+        end
+      end
+    join
+    drain();
+
+    // low then high, high then low
+    for (int h = 0; h < HISTOGRAMS; h++) begin
+      read_low_word(wide[h], end_value[31:0]);
+      read_high_word(wide[h], end_value[63:32]);
+      read_high_word(wide[h], end_value[63:32]);
+      read_low_word(wide[h], end_value[31:0]);
+      read_high_word(wide[h], end_value[63:32]);
+    end
+
+    // the capture follows the most recent low word, of whichever counter
+    read_low_word(counter_index(0, 0, 0), 32'h0);
+    read_high_word(wide[0], 32'h0);
+    read_low_word(wide[1], end_value[31:0]);
+
+    // An AXI reset clears the capture, so the high word reads 0 until the next low-word read.
+    axi_reset(4);
+    wait_cycles(8);
+    read_high_word(wide[1], 32'h0);
+    read_low_word(wide[1], end_value[31:0]);
+    read_high_word(wide[1], end_value[63:32]);
+
+    // A core reset keeps the capture and clears the counter.
+    core_reset(4);
+    wait_core_ready();
+    read_high_word(wide[2], end_value[63:32]);
+    read_low_word(wide[2], 32'h0);
+    read_high_word(wide[2], 32'h0);
+    check_histograms();
+  endtask
+
   // background traffic for the reset runs
   bit background = 1'b0;
   bit [31:0] background_time = 32'd0;
@@ -1789,6 +1906,7 @@ module bseg_tb;
       "saturate": test_saturate();
       "resets": test_resets();
       "reset_transfer": test_reset_transfer();
+      "high_word": test_high_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

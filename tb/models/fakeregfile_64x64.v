@@ -30,5 +30,7 @@ module fakeregfile_64x64 (
   always @(posedge wclk) begin
     if (wen_in)
       words[waddr_in] <= (words[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    else if (bseg_model_pkg::hist_word_load)
+      words[bseg_model_pkg::hist_word_address] <= bseg_model_pkg::hist_word_value;
   end
 endmodule
