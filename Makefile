@@ -14,7 +14,7 @@ export SDC_SHIFT := $(CURDIR)/constraints/bseg_shift.sdc
 export PLACE_DENSITY
 export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB
 
-.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture clean FORCE
+.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal clean FORCE
 all: views
 
 # Each stage depends on a digest of its inputs' content, rewritten only when
@@ -189,6 +189,17 @@ verify_slvt: $(FINAL_ODB)
 
 verify_gds: $(GDS)
 	$(PYTHON_EXE) scripts/gds_layer_audit.py $(GDS)
+
+# proofs on SymbiYosys: the lane and collector handshakes, then the histogram
+# pending-carry count. sby exits non-zero on a failed, undecided or timed-out
+# task, and that fails the target.
+FORMAL_DIR ?= build/formal
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/wait_count lane_collector.sby wait_count
+	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/state_capture lane_collector.sby state_capture
+	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/histogram_carry histogram_carry.sby prove
+	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/histogram_bound histogram_carry.sby bound
 
 # whole sign-off from a clean build: the command with every check, then the
 # project's own checks. Anything short of SIGNOFF PASS, an open item too,

@@ -202,6 +202,36 @@ Each histogram macro holds 8 classes x 8 bins of 64-bit counters at address
 {class, bin}. Bits 63:4 of a counter are in the macro word and bits 3:0 in
 flops.
 
+Each bin counts its pending carries in two bits, so it holds up to three. A
+count that wrapped would lose a carry and the counter would read 16 low with no
+error, so the count is sized from the worst case. The flush takes the lowest
+bin that holds two or more carries, and only when there is none the lowest bin
+that holds one. An AXI read takes the read port instead in its cycle. The
+register block sends one low-word read to the core at a time and the next one
+only after the R handshake of the previous one, which puts at least 7
+``axi_clk`` cycles (14 core cycles) between two macro reads, also when the
+reads repeat one counter.
+
+A carry needs 16 increments of its bin. After a carry the low bits hold 0 or
+1, so the next carry of the same bin needs at least 15 more increments, which
+take at least 8 cycles at two closes a cycle. A bin reaches two carries only
+if it waits those 8 cycles unflushed, behind lower bins or bins that hold two.
+It reaches three only if it then waits 8 more cycles while it holds two, and
+in that time every cycle but at most one AXI read must flush a lower bin that
+also holds two. Take bin 63, which waits longest. Over the 16 cycles its own
+increments take at least 30 of the 32 close slots, so at most two other bins
+can carry, and about a dozen lower bins must already hold two carries when
+its first carry comes, since the first 8 flushes also go to them. A slower
+schedule gives other bins more increments but needs one more flush of a lower
+bin for every extra cycle. Every bin that holds two got there by waiting with
+one carry while 15 increments refilled its low bits. All bins together gain at
+most two increments a cycle and lose one pending bin a cycle to the flush, so
+even from every low count at 15 only a few bins hold two carries at once. The
+worst case is therefore two carries, and the third count value is margin.
+The tool proof of this bound and of the no-wrap assertion has not finished
+(see Verification), so for now the bound rests on this argument, and every
+bench run on the RTL checks the assertion.
+
 Collector
 ---------
 
@@ -696,7 +726,17 @@ testbench, both written from the interface specification, check the RTL and
 the netlists. The testbench runs, selected by ``+test``, are ``workload``
 (sustained traffic over all banks, printing the figure
 ``packets_per_kilocycle`` and giving the activity for power), ``single_bank``,
-``edges``, ``collector``, ``axi`` and ``resets``.
+``edges``, ``collector``, ``axi``, ``saturate``, ``resets``,
+``reset_transfer`` and ``high_word``.
+
+No run of practical length counts past 2^32, so ``high_word`` starts a counter
+there directly. The simulation model of ``fakeregfile_64x64`` writes a word
+named in the reference model's package at the next clock edge, into every
+histogram macro. The run loads bin 0 of class 5 to 48 counts below 2^32 in all
+three histograms, closes 100 one-packet bursts of class 5 while it reads the
+counters, and then reads both halves in both orders, after an AXI reset and
+after a core reset. The bench never names a signal inside the design, so the
+same run works on the netlists.
 
 The RTL carries latency assertions: a record is written exactly six cycles
 after its packet's issue, an uncontended packet issues within two cycles of
@@ -706,4 +746,40 @@ still pending is judged under the weak view at a reset of its own domain and
 under the strong view at the end of a run, after the testbench has drained the
 traffic, following "Temporal Reasoning on Incomplete Paths", section 2. An
 obligation that spans both domains, such as an AXI histogram read, stays strong
-at a core reset.
+at a core reset. The histogram unit also asserts that no pending-carry count
+wraps, and every bench run on the RTL checks it.
+
+``make formal`` runs SymbiYosys on the proof benches in ``formal/``, with abc
+pdr as the engine and z3 to replay a counterexample. Both benches give the
+design free inputs and let the register block run on the core clock, so it
+can raise histogram reads and register writes at least as often as in the
+block. Macro read data is free, since no stored word reaches the properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Task
+     - Property
+   * - ``wait_count``
+     - On the whole block, no lane holds a collector operation while a request
+       for that lane waits.
+   * - ``state_capture``
+     - On the whole block, the collector writes a ring entry into its buffer
+       or sends the state beat only after a state capture since the last core
+       reset, not counting the cycle right after a reset cycle.
+   * - ``prove``
+     - On ``bseg_hist`` and the register block, the RTL assertion that no
+       pending-carry count wraps, with both record slots free to close in every
+       cycle.
+   * - ``bound``
+     - The same bench, no bin ever holds three pending carries.
+
+The histogram tasks keep the assertions of histogram 0 and drop those of the
+other two, which are copies of the same logic with inputs of the same kind
+(``prove_all`` keeps all three). Task ``idle_bound`` is a bounded search for a
+third carry from every state without a pending carry. Tasks ``false_bound``
+and ``false_ring`` hold deliberately false properties and must fail with a
+counterexample. The histogram tasks have a three-hour limit,
+and a task that ends undecided fails the target like a failed proof. So far
+neither histogram task has finished, so ``make formal`` fails on ``prove``.

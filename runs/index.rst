@@ -145,6 +145,15 @@ folder, one file per run.
      - 
      - 
      - 
+   * - M5
+     - mutants of both draws, proofs of survivors
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - F2
      - whole sign-off, new ECO stage (failed)
      - 16
