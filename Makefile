@@ -110,11 +110,10 @@ route: $(ROUTE_ODB)
 
 # timing ECO on the routed database
 ECO_ODB := $(BUILD)/eco/$(DESIGN_NAME).odb
-$(eval $(call digest,eco,flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(COMMON) $(ROUTE_ODB),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER),$(ROUTE_ODB)))
+$(eval $(call digest,eco,flow/extract.tcl flow/eco.tcl $(COMMON) $(ROUTE_ODB),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER),$(ROUTE_ODB)))
 $(ECO_ODB): $(BUILD)/eco/inputs.sha256
 	$(call openroad_stage,flow/extract.tcl,$(@D)/extract.log)
 	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log)
-	$(call openroad_stage,flow/eco_route.tcl,$(@D)/eco_route.log)
 	@cat $(@D)/eco.txt
 eco: $(ECO_ODB)
 

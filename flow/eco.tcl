@@ -1,5 +1,4 @@
-# Timing ECO on the routed database: only new and resized cells move, and
-# only the nets on them lose their wires. eco_route.tcl routes them again.
+# Timing ECO on the routed database: only new and resized cells move.
 source $::env(FLOW_DIR)/common.tcl
 load_checkpoint $::env(ROUTE_ODB)
 set ::clock_tree_built 1
@@ -11,7 +10,6 @@ read_spef $::env(OUT_DIR)/routed.spef
 
 # The routed database passes on as it is unless a round below replaces it.
 save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
-file delete $::env(OUT_DIR)/placed.odb
 
 # what the routed design still misses
 # Sign-off times one corner a session, and the input delays follow the
@@ -39,25 +37,26 @@ if {$setup >= 0 && $hold >= $hold_trigger && $slew_count == 0 && $cap_count == 0
   exit
 }
 
-# every cell and its nets before the repair, all cells locked
+# every cell before the repair, all locked
 set before [dict create]
 foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] $nets]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   $inst setPlacementStatus LOCKED
 }
 
-# On a routed design the global router takes every routed net's wires as
-# blockages, and it also adds the routing stage's guides from the database as
-# usage when the resizer asks for routes. Each net then counts twice, which
-# overflowed M2 in run F5, so the guides go and the wires alone count.
+# The detailed router reroutes every regular net of a database that it did not
+# route in the same session, and with the old wires left in place its first
+# pass met 658,619 violations at half way (run F6). Held as special nets, the
+# old wires were not kept clear of the new ones (206 shorts in run R1). So
+# every signal net loses its wires and the whole design is routed again from
+# the guides. The wires go before the global router starts: on a routed
+# database it blocks the tracks of every wire and adds the same nets' guides as
+# usage, so each net counted twice and M2 overflowed in run F5.
+set rerouted 0
 foreach net [$block getNets] {
-  $net clearGuides
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
 global_route -start_incremental
 
@@ -72,12 +71,12 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 
 # new and resized cells may move in legalization
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
   $inst setPlacementStatus PLACED
-  lappend changed $inst
+  incr changed
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -85,40 +84,24 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 1]
   }
 }
+puts $report "$changed cells new or changed, $rerouted nets routed again"
 
-# nets on new, resized or moved cells, and on cells the repair removed
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set removed 0
-dict for {name cell} $before {
-  if {[$block findInst $name] ne "NULL"} continue
-  incr removed
-  foreach net_name [lindex $cell 2] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched $net_name $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion.rpt
 global_connect
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+if {[file size $::env(OUT_DIR)/route_drc.rpt] > 0} {
+  error "routing violations left, see route_drc.rpt"
+}
+if {[check_antennas -report_file $::env(OUT_DIR)/antenna.rpt] > 0} {
+  error "antenna violations, see antenna.rpt"
+}
 
-# Pin access of the new cells for the routing session; every net is still
-# regular here, since the router crashed writing access points back with the
-# kept nets made special.
-pin_access
-puts $report "[llength $changed] cells new or changed, $removed removed, [dict size $touched] nets to route again"
+save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
+
+# timing after the round, extracted after the save
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(TECH_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/eco.spef
+read_spef $::env(OUT_DIR)/eco.spef
+eco_state $report after
 close $report
-save_checkpoint $::env(OUT_DIR)/placed.odb
