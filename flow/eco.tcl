@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 # The detailed router reroutes every regular net of a database that it did not
 # route in the same session, and with the old wires left in place its first
 # pass met 658,619 violations at half way (run F6). Held as special nets, the
-# old wires were not kept clear of the new ones (206 shorts in run R1). So
+# old wires were not kept clear of the new ones (206 shorts in run F7). So
 # every signal net loses its wires and the whole design is routed again from
 # the guides. The wires go before the global router starts: on a routed
 # database it blocks the tracks of every wire and adds the same nets' guides as
