@@ -122,10 +122,22 @@ for hold, from its extraction after routing.
 The whole round on F5's placement took about 11 minutes at 6 threads, most
 of it in loading, pin access and the two extractions.
 
-Not checked here
-----------------
+What sign-off found
+------------------
 
-These trials were not followed by sign-off. The clean run of the flow with
-this round and the chain-end rule (run R1) is the first to carry both through
-sign-off. The router's own report of the F5 round lists 0 violations, but DRC
-and LVS of the result were left to that run.
+These trials were not followed by sign-off, and the router's report of 0
+violations turned out not to cover the kept wires. Run F7, the first clean
+run with this round, failed LVS with 206 shorts and 14 opens, all on nets of
+the round. The new nets were routed straight over wires of kept nets, for
+example a VIA23 of a new hold buffer's net on the M2 wire of ``net7944`` at
+1.809, 1.701 um. The router reads the wires of a special net but did not keep
+its new wires clear of them, and it counts no violation against them. The
+round therefore went back to routing the whole design again (commit
+``d59f79b``), keeping the fix of the global route: every signal wire is
+removed before ``global_route -start_incremental``, so each net counts once,
+by its guide. Run F8 carries that round through sign-off.
+
+Routing only the touched nets would need the kept wires as fixed shapes that
+the router respects. Making the kept nets special does not do it, and the
+flow's Tcl has no access to the wire shapes needed to turn them into special
+wiring, so we did not take it further here.

@@ -199,3 +199,12 @@ folder, one file per run.
      - 0 in the round's global route
      - 0 (router)
      - 
+   * - F7
+     - make signoff from an empty folder, partial ECO route; LVS failed
+     - 16
+     - +12.2 (ECO, flow's own)
+     - 
+     - +7.9 (ECO, flow's own)
+     - 0
+     - 206 shorts, 14 opens (LVS)
+     - 
