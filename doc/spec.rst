@@ -774,6 +774,13 @@ block. Macro read data is free, since no stored word reaches the properties.
        cycle.
    * - ``bound``
      - The same bench, no bin ever holds three pending carries.
+   * - ``spacing``
+     - The same bench, two macro reads of histogram 0 are at least five
+       cycles apart, also across a one-cycle AXI reset.
+   * - ``induction``
+     - The same bench with that spacing assumed, k-induction on smtbmc z3 of
+       the bound with three invariants of ours (a budget of counts held, a
+       weight of bins close to a second carry, and a per-bin limit).
 
 The histogram tasks keep the assertions of histogram 0 and drop those of the
 other two, which are copies of the same logic with inputs of the same kind
@@ -783,3 +790,5 @@ and ``false_ring`` hold deliberately false properties and must fail with a
 counterexample. The histogram tasks have a three-hour limit,
 and a task that ends undecided fails the target like a failed proof. So far
 neither histogram task has finished, so ``make formal`` fails on ``prove``.
+Task ``spacing`` passes, and task ``induction``, which is not part of the
+target, has not finished either.

@@ -156,4 +156,98 @@ module histogram_carry (
   end
 `endif
 
+`ifdef READ_SPACING
+`define READ_GAP
+`endif
+`ifdef CARRY_INVARIANT
+`define READ_GAP
+`endif
+
+`ifdef READ_GAP
+  // read spacing of histogram 0
+  // The register block on this clock puts at least five cycles between two macro reads of one
+  // histogram, also across a one-cycle AXI reset. The count saturates there.
+  logic       axi_read;
+  logic [2:0] read_gap = 3'd4;
+
+  assign axi_read = hist.histogram[0].axi_read;
+
+  always_ff @(posedge clk) begin
+    if (axi_read) begin
+      read_gap <= 3'd0;
+    end else if (read_gap != 3'd4) begin
+      read_gap <= read_gap + 3'd1;
+    end
+  end
+`endif
+
+`ifdef READ_SPACING
+  always_comb begin
+    if (started && axi_read) begin
+      assert (read_gap == 3'd4);
+    end
+  end
+`endif
+
+`ifdef CARRY_INVARIANT
+  // Task spacing proves this on the same bench.
+  always_comb begin
+    if (started && axi_read) begin
+      assume (read_gap == 3'd4);
+    end
+  end
+
+  // bin weights
+  // The budget counts 5 per count held and 27 per count a pending bin took since its first carry,
+  // written with the headroom of the low bits on the right so that both sides are sums of
+  // nonnegative terms. A bin holding two carries weighs 5 and a bin holding one with 15 or 14
+  // counts weighs 3 or 1, so that no increment adds more than 2.
+  logic [1:0]  pending [64];
+  logic [3:0]  low [64];
+  logic [10:0] spent_term [64];
+  logic [2:0]  queue_term [64];
+  logic [19:0] spent;
+  logic [19:0] headroom;
+  logic [9:0]  queue;
+
+  always_comb begin
+    spent = 20'(16 * read_gap);
+    headroom = 20'd101;
+    queue = 10'(read_gap);
+    for (int i = 0; i < 64; i++) begin
+      pending[i] = hist.histogram[0].pending[i];
+      low[i] = hist.histogram[0].low_count[i];
+      spent_term[i] = 11'(80 * pending[i]);
+      if (pending[i] != 2'd0) begin
+        spent_term[i] = spent_term[i] + 11'(27 * (16 * (pending[i] - 2'd1) + low[i]));
+      end
+      if (pending[i] >= 2'd2) begin
+        queue_term[i] = 3'd5;
+      end else if (pending[i] == 2'd1 && low[i] == 4'd15) begin
+        queue_term[i] = 3'd3;
+      end else if (pending[i] == 2'd1 && low[i] == 4'd14) begin
+        queue_term[i] = 3'd1;
+      end else begin
+        queue_term[i] = 3'd0;
+      end
+      spent = spent + 20'(spent_term[i]);
+      headroom = headroom + 20'(5 * (15 - low[i]));
+      queue = queue + 10'(queue_term[i]);
+    end
+  end
+
+  always_comb begin
+    if (started) begin
+      assert (spent <= headroom);
+      assert (queue <= 10'd34);
+      for (int j = 0; j < 64; j++) begin
+        if (pending[j] >= 2'd2) begin
+          assert (10'(2 * (low[j] + 16 * (pending[j] - 2'd2))) + queue <= 10'd36);
+        end
+        assert (pending[j] != 2'd3);
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -127,7 +127,92 @@ with a trace of 16 steps, so the proof bench does reach a carry. So
 stays a survivor. The counting argument of the specification and the
 assertion in every bench run are what we have. A proof needs either an inductive invariant written by hand
 (the number of bins that hold two carries, or one carry with 15 counts, bounded
-by the increments that built them) or an engine that finds one. The open proof
+by the increments that built them) or an engine that finds one.
+
+We then wrote such an invariant and tried k-induction. Task ``spacing``
+first shows what the register block gives the histogram unit on this bench.
+Two macro reads of histogram 0 are at least five cycles apart. It passes on abc
+pdr in 1 s. Five is exact, because a copy of the bench that asks for six fails
+at step 73, where a one-cycle AXI reset in the cycle of a read lets the next
+read come five cycles later. The bench leaves the AXI reset free and runs the
+register block on the core clock, so this is well under the 14 core cycles
+that the specification gives for the block.
+
+Task ``induction`` assumes that spacing and asserts three invariants on
+histogram 0, which by our count are inductive in one step:
+
+- A budget of 5 per count held in a bin (16 per pending carry plus the low
+  bits), 27 per count that a pending bin took since its first carry, and 16
+  per cycle since the last read, up to four, stays at most 4,901. Two
+  increments add at most 64 and a flush removes at least 80, so the budget
+  never rises while a carry is pending, and a read resets the cycle count,
+  which pays for the 64 of its cycle. With no carry pending it is at most
+  4,864.
+- A queue weight of 5 per bin with two carries, 3 per bin with one carry and
+  15 counts, 1 with 14 counts, plus the cycles since the last read, stays at
+  most 34. No increment adds more than 2, and while any bin holds two carries
+  every cycle but a read flushes one, taking off 5. When no bin holds two, the
+  budget leaves room for at most eight bins at one carry and 15 counts (560
+  each), so the weight is at most 28 and one cycle adds at most 5.
+- For every bin with two carries, twice its counts since the second carry plus
+  the queue weight is at most 36. It holds when the bin takes its second carry
+  with at most one count left, and it never rises while the bin waits. A third
+  carry needs 16 counts, which with the bin's own 5 makes 37.
+
+The argument is ours, and the tool did not confirm it. The base case passed,
+but z3 gave no answer on the induction step in 47 minutes, and on the budget
+alone in 30 minutes. The sums over 64 bins are what z3 cannot handle, as it
+bit-blasts them. Just the identity that a cycle changes the budget only in the
+bins it touches took 24 s for two bins and did not finish in 5 minutes for
+four. abc pdr on task ``induction`` timed out in frame 1 on every property. We
+also gave abc pdr a smaller cone on a copy of the bench (not kept), with free
+histogram requests in place of the register block under the spacing of task
+``spacing`` (492 latches instead of 578). After 46 minutes it had decided 11
+of its 130 properties, against 12 of 130 for ``bound`` before:
+
+.. code-block:: text
+
+   [spacing] summary: engine_0 (abc pdr) returned PASS
+   [spacing] summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:01 (1)
+   [induction] engine_0.induction: ##   0:30:22  waiting for solver (30 minutes)
+   [free_requests] engine_0: 19 : ... 5440 4942 4271 4289 3045 2314 1412 933 744 -300 ~5437     68   391   1182.23 sec  T/O = 91  PRV = 11
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Time
+     - Result
+   * - ``spacing``
+     - abc pdr
+     - 1 s
+     - PASS
+   * - ``spacing`` with six cycles
+     - abc pdr
+     - 2 s
+     - FAIL at step 73
+   * - ``false_bound``
+     - abc pdr
+     - 7 s
+     - FAIL at step 16
+   * - ``induction``
+     - smtbmc z3
+     - 47 min, stopped
+     - base case passed, step undecided
+   * - ``induction``
+     - abc pdr
+     - 2 min, stopped
+     - no property decided
+   * - ``bound`` with free requests
+     - abc pdr
+     - 46 min, stopped
+     - 11 of 130 decided
+
+So the two-carry bound and the no-wrap assertion are still not proved, and
+mutant 0 stays a survivor. Task ``induction`` is not part of ``make formal``.
+A solver that handles the sums, or invariants rewritten as counters that
+change only in the touched bins, is the next thing to try. The open proof
 stands in ``signoff/pending`` as ``formal_histogram``.
 
 Figures
