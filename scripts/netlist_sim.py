@@ -40,7 +40,8 @@ def rtl_files():
 
 
 def macro_models():
-    return sorted(str(path) for path in (REPO / "tb" / "models").glob("*.v"))
+    stub = REPO / "tests" / "model_load_stub.sv"
+    return [str(stub)] + sorted(str(path) for path in (REPO / "tb" / "models").glob("*.v"))
 
 
 def kit_model_libraries():
