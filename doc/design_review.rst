@@ -78,7 +78,7 @@ named by their ``+test`` name.
      - Grid sized with the cell power of the sustained workload, M5 kept at
        the kit's stock density, and the chip connects along every M7 strap.
      - Sign-off ir check at the workload's power, per-layer track table
-       (run F3: 1.68% on VDD, 1.65% on VSS, M6 14.1%, M7 6.3%)
+       (run F8: 1.68% on VDD, 1.65% on VSS at 83.9 mW, M6 14.1%, M7 6.3%)
    * - R9
      - A single-bank run starting on the bank's off phase had its 23rd packet
        refused.
@@ -125,20 +125,22 @@ named by their ``+test`` name.
      - Macro clock pins tapped about 40 ps early, paid from the setup slack
        into the macros.
      - Sign-off hold check at FF after the clock tree, with the buffer count
-       (run F3: +8.3 ps, macro pins 53 ps early, 6 hold buffers at the tree
-       and 199 after it)
+       (run F8: +6.2 ps, the worst path into a macro +13.6 ps, macro pins
+       53 ps early, 53 hold buffers at the tree and 183 after it)
    * - R16
      - Cell count and utilization rested on unstated counting rules.
      - Minor
      - Placed cells counted as the sign-off figure counts them. Outline set
        from the scan netlist's cells and macros at 53%, final figure reported
        beside it.
-     - Floorplan target check, sign-off cell count
+     - Floorplan target check, sign-off cell count (run F8: 52.99% from
+       the scan netlist, 55.5% final, 49,749 placed cells)
    * - R17
      - The logic budget of 950 ps left out setup time and clock-to-output.
      - Minor
      - Budget restated as about 920 ps.
-     - Sign-off setup check at SS
+     - Sign-off setup check at SS (run F8: +16.5 ps on the lane compute
+       cycle)
    * - R18
      - At a core height of 192 um the east-facing list macro's top pins come
        within 2.3 um of the keep-out, and moving histogram macros into the
@@ -147,7 +149,8 @@ named by their ``+test`` name.
      - East strip of 25 um plus the halo, that macro flush with the south
        edge, the fallback dropped, and pin-edge clearance checked by the
        floorplan script.
-     - Floorplan target check
+     - Floorplan target check (run F8: the macro 0.024 um above the core's
+       south edge)
    * - R19
      - A flow idle for 2^32 ns or more sees its gap modulo 2^32.
      - Minor
@@ -167,7 +170,7 @@ named by their ``+test`` name.
      - Serious
      - A pin-to-pin skew limit in the integration notes, added to the
        setup and hold uncertainty of paths between the clocks.
-     - Sign-off setup and hold checks in ``func``
+     - Sign-off setup and hold checks in ``func`` (run F8)
    * - L3
      - An AXI read during a carry flush misses the carry and reads a counter
        16 short.

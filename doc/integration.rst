@@ -5,8 +5,8 @@ Arugula-BSEG is delivered as a hard block, one per 400G pipeline, routed on M1
 to M7 only. Its GDS holds no shapes on M8, M9 or the vias that reach them. The
 port behaviour is given in the interface specification, and the sizes and
 budgets behind these notes in the specification. Measured figures come from
-the final database of run F3 (commit ``238a4b5``) and will be renewed from the
-final run.
+the final database of run F8 (commit ``b7d7b7e``) unless a table names
+another run.
 
 Outline
 -------
@@ -80,7 +80,7 @@ layer.
    :widths: 14 86
 
    * - Layer
-     - Shapes of the block over the keep-out (run F3)
+     - Shapes of the block over the keep-out (run F8)
    * - M1 to M4
      - None.
    * - M5
@@ -110,7 +110,7 @@ open on M7 for this, and no other wire of the block lies in those columns.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - M7 straps (run F3)
+   * - M7 straps (run F8)
      - VSS
      - VDD
      - Both
@@ -143,12 +143,12 @@ The first VSS centre is 5.400 um from the core's west edge, and each VDD strap
 stands 0.768 um east of its VSS strap (0.224 um apart). A chip grid on a
 21.6 um pitch per net with these offsets lands on every strap.
 
-On the sustained workload the block takes 83.9 mW at TT (run F3). This
+On the sustained workload the block takes 83.9 mW at TT (run F8). This
 includes 34 mW of macro power at full load (4 mW for each of the four list
 macros, 3 mW for each flow-state macro, 2 mW for each histogram macro), which
 is an estimate because the macros carry no characterized power. Fed along every
 M7 strap, the block's own static drop at that power is 1.68% on VDD and 1.65%
-on VSS (run F3), within its budget of 3% per rail. Fed only at the strap ends
+on VSS (run F8), within its budget of 3% per rail. Fed only at the strap ends
 the drop would be several times larger. The chip's drop up to the straps adds
 to the block's, so it must be budgeted at the chip level.
 
@@ -343,7 +343,7 @@ invert its data, and the test patterns must follow the netlist.
 
    * - Chain
      - Clock
-     - Flops (run F3)
+     - Flops (run F8)
    * - 0 to 6 (``scan_in[6:0]``, ``scan_out[6:0]``)
      - ``core_clk``
      - 1,382 or 1,383 each
@@ -355,9 +355,10 @@ invert its data, and the test patterns must follow the netlist.
 clocks shift at 100 MHz (10 ns), so one load of the longest chain takes about
 13.8 us. Both reset pins must be held high during shift and capture, because
 the reset synchronizers are not on a chain. ``scan_out`` has a meaning only in
-the ``shift`` mode. In functional operation after reset it can be unknown in
-simulation (``scan_out[4]`` of run F3 is), so the chip must not observe it
-outside test.
+the ``shift`` mode. Each chain ends on a flop that reset clears and that holds
+while the block is idle, so ``scan_out`` is known after reset (the four-state
+reset check of run F8), but it carries no function, and the chip must not use
+it outside test.
 
 Hand-off views
 --------------
@@ -398,9 +399,9 @@ serves SS and FF alike, and sign-off also times all three corners with one
 extraction. The chip must add its own RC margin. The flow's rules give 4.6%
 more wire capacitance than the kit's own file, with which sign-off extracts
 (62.6 against 59.9 pF in run F3), so timing on the hand-off SPEF is slightly
-pessimistic. With it and ``bseg_func.sdc`` the worst setup slack at SS is
-+10.6 ps, against +21.9 ps in sign-off, and the worst hold slack at FF is
-+8.9 ps, against +8.3 ps.
+pessimistic. In run F3, with it and ``bseg_func.sdc``, the worst setup slack
+at SS was +10.6 ps, against +21.9 ps in sign-off, and the worst hold slack at
+FF +8.9 ps, against +8.3 ps.
 
 The Liberty models leave out these arcs:
 
@@ -426,8 +427,8 @@ The macros have abstract models with a typical view only and carry no
 characterized power, so every figure that rests on them is an estimate. These
 are the setup and hold slack of the paths into and out of the macros, which
 sign-off times with twice the usual derate, the 34 mW of macro power, the
-83.9 mW in total and the static drop. The block's worst setup path (+21.9 ps
-at SS in run F3) runs between flops in an update lane and does not rest on
+83.9 mW in total and the static drop. The block's worst setup path (+16.5 ps
+at SS in run F8) runs between flops in an update lane and does not rest on
 the macro models. Neither do the port figures, since every port is registered
 next to its pins.
 

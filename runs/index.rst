@@ -208,3 +208,12 @@ folder, one file per run.
      - 0
      - 206 shorts, 14 opens (LVS)
      - 
+   * - F8
+     - make signoff (ECO onward on F7's routing), SIGNOFF PASS, own checks pass
+     - 16
+     - +16.5
+     - 0
+     - +6.2 (FF)
+     - 0 in the ECO's global route
+     - 0
+     - 7,700 (49,749 placed cells)

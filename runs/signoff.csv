@@ -1,15 +1,15 @@
 name,figure,value
 bseg,bench_packets_per_kilocycle,1000
-bseg,cell_area_um2,7710.53
+bseg,cell_area_um2,7699.8
 bseg,core_area_um2,50078
 bseg,die_area_um2,51057.9
 bseg,excepted_endpoints,16
 bseg,exceptions,6
-bseg,hold_slack_ns,0.008255
+bseg,hold_slack_ns,0.006209
 bseg,max_delays_ns,1.111
 bseg,period_ns,1.111
-bseg,power_mw,83.9211
-bseg,setup_slack_ns,0.021869
+bseg,power_mw,83.9225
+bseg,setup_slack_ns,0.016476
 bseg,synth_cells,41416
 bseg,timed_endpoints,42524
-bseg,wire_length_um,387437
+bseg,wire_length_um,387946
