@@ -217,3 +217,12 @@ folder, one file per run.
      - 0 in the ECO's global route
      - 0
      - 7,700 (49,749 placed cells)
+   * - F9
+     - release bars on F8's database, SIGNOFF PASS (release 1.0 not named)
+     - 16
+     - +16.5
+     - 0
+     - +6.2 (FF)
+     - 
+     - 0
+     - 7,700 (49,749 placed cells)

@@ -9,49 +9,34 @@ AXI4-Stream port, and software sets thresholds and reads histograms over AXI4-Li
 is one flat level, top `bseg`, implemented on ASAP7 with metal M1 to M7 only, at 900 MHz at
 the SS corner, with 11 SRAM macros.
 
-![Routed layout](doc/bseg_layout.png)
+![Floorplan of the final database](doc/bseg_layout.png)
 
-The picture shows metal M3 to M7 of the final GDS of run F3, drawn by `make picture`. The
-grid's M5 and M7 straps run north to south and its M6 straps east to west over the whole core.
-Signal wiring is dense over the logic columns (ingress and queues in the west, the lane channel,
-the middle region) and sparse over the eleven macros, and the northeast corner is the keep-out.
-
-**Status: not signed off.** The sign-off command passes on the routed design: `make signoff`
-from an empty build folder (run F4) gave SIGNOFF PASS with every group in both modes (`func`
-and `shift`) at SS, TT and FF, and reproduced run F3 exactly.
-
-The project's own checks are not all met on that database. The four-state reset check on the
-final netlist finds `scan_out[4]` unknown after reset, because chain 4 ends on a flop that
-reset sets but that loads unknown data again. Ending every chain on a reset flop with a clock
-enable cured that on the routed netlist of run F5, but that build's ECO round stopped on
-congestion in its incremental global route, so the rule was reverted and the miss stays open.
-The scan shift simulation, floorplan and scan targets, SLVT share, grid tracks, clock report
-and GDS layer audit pass. Every open item is a row of `signoff/pending`.
-
-RTL freeze was declared at commit `8b27d82` (see the specification, RTL freeze). The outline
-was fixed from its scan netlist: die 257.634 x 198.180 um (51,057.9 um2), core 255.474 x
-196.020 um.
+The picture is drawn by `make picture` from the final database of run F8: the four flow-state
+macros (blue), the two pairs of burst-list macros (orange) and the three histogram macros
+(purple), the placed logic over the rows, the northeast keep-out, the pin edges by interface
+and the M6 and M7 straps.
 
 ## Targets and measured results
 
-Figures come from runs F3 and F4 (records in `runs/`), which built the design in an empty
-folder with the scripts of commit `238a4b5` (QUEUE_DEPTH 16) and gave identical netlists and
-sign-off figures. The RTL, constraints and flow scripts of the current commit are those of
-`238a4b5`. Timing rests on the abstract SRAM models, so slack into and out of the macros is
-an estimate, and so is the macro power.
+Figures come from run F8 (record `runs/f8_signoff.rst`), `make signoff THREADS=8` with the
+scripts of commit `b7d7b7e` (QUEUE_DEPTH 16). Its stages up to routing were built in an
+empty folder by run F7 at commit `08304df`, with the same inputs, and F8 redid the ECO stage
+and everything after it. Timing rests on the abstract SRAM models, so slack into and out of
+the macros is an estimate, and so is the macro power.
 
-| target | required | measured (F3, F4) |
+| target | required | measured (run F8, commit `b7d7b7e`) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (F4: 29 groups passed, 5 not applicable) |
-| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +21.9 ps (`func`), +1,076.8 ps (`shift`, 10 ns) |
-| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +8.3 ps at FF, +13.8 ps at TT, +18.2 ps at SS |
-| clock skew, port skew | sign-off bars | 66.5 ps at the registers, 28.2 ps at the port registers |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 groups passed, 7 not applicable) |
+| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +16.5 ps (`func`), +1,076.8 ps (`shift`, 10 ns) |
+| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.2 ps at FF, +13.6 ps at TT, +18.7 ps at SS |
+| clock skew, port skew, clock slew | sign-off bars | 72.3 ps at the registers, 27.6 ps at the port registers, 39.5 ps |
 | sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run) |
-| placed cells | about 50,000 (limit 100,000) | 49,856 (no fill, decap or tap) |
+| placed cells | about 50,000 (limit 100,000) | 49,749 (no fill, decap or tap) |
 | utilization | 53% at the outline | 52.99% of the core from the scan netlist; 55.5% final |
-| outline | 1.3 : 1, fixed at RTL freeze | 257.634 x 198.180 um die, ratio 1.3000 |
+| outline | 1.3 : 1, fixed at RTL freeze; die area 51,000 to 51,060 um2 | 257.634 x 198.180 um die, 51,057.9 um2, ratio 1.3000 |
 | keep-out | 25 x 25 um northeast, no cells, no M1 to M4 | floorplan check: 0 cells, 0 shapes |
-| SLVT share | at most 32% of cells | 560 of 49,856 (1.1%) |
+| pin edges | metadata west, collector east, AXI4-Lite and clocks south | floorplan check: 0 misplaced |
+| SLVT share | at most 32% of cells | 545 of 49,749 (1.1%) |
 | coverage | 90% of lines and branches | 100% lines, 98.6% branches |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 |
 | static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 83.9 mW at TT) |
@@ -59,19 +44,66 @@ an estimate, and so is the macro power.
 | routing | no router, antenna or DRC violation beyond a stock block's | 0 router, 0 DRC beyond stock; the kit states no antenna rules |
 | LVS (metal traced to cell pins) | no open or short | 0 opens, 0 shorts |
 | layers | M1 to M7 only, no shapes on M8, M9 or their vias | GDS layer audit: none |
-| scan | 8 chains, balanced within a domain | 7 x 1,382 or 1,383 flops on `core_clk`, 401 on `axi_clk`; shift simulation passes on all 8 |
-| four-state reset check on the final netlist | no control output unknown | fails: `scan_out[4]` unknown in 395 cycles |
+| scan | 8 chains, balanced within a domain | 5 x 1,383 and 2 x 1,382 flops on `core_clk`, 401 on `axi_clk`; shift simulation passes on all 8 |
+| four-state reset check on the final netlist | no control output unknown | passes: 4,040 checks over 408 cycles |
 
 The SDC sets no clock-path slew limit, so the own clock-slew check does not apply; the sign-off
-electrical group holds every pin, clock pins included, to the Liberty limit (worst clock slew
-42.2 ps).
+electrical group holds every pin, clock pins included, to the Liberty limit. The worst paths of
+each class, with where their time goes, are in the record of run F8.
+
+## What is closed and what is open
+
+**Status: SIGNOFF PASS with every own check passing (run F8), and the release bars passed
+(run F9); two own items open, and release 1.0 not named.**
+
+Closed:
+
+- Run F8 gave SIGNOFF PASS in both modes (`func` and `shift`) at SS, TT and FF, the die-area
+  goal of the outline included, and the project's own checks passed on its final database:
+  floorplan and scan targets, the four-state reset check and the scan shift simulation on the
+  final netlist, the SLVT share, the grid track table, the clock report and the GDS layer
+  audit.
+- The four-state reset miss of runs F3 and F4 (`scan_out[4]`) is cured at its cause: every scan
+  chain ends on a flop whose synchronous reset takes priority over a clock enable, so it holds
+  its reset value while the block is idle (runs F5, F7 and F8).
+- The ECO stage no longer overflows in its incremental global route. On a routed database the
+  global router counted every net twice, once by its wires and once by its guides; the round
+  now removes the wires before the router starts (runs F6 and F8).
+- Surviving mutants of the second draw: 102 is caught by the new `high_word` bench run, and 28
+  and 101 are proved invisible at the ports by `make formal` (run M5).
+
+Open:
+
+- `signoff/pending` holds one own row, `formal_histogram`: the SymbiYosys proof that the
+  two-bit pending-carry count of a histogram bin never wraps is undecided (abc pdr and
+  k-induction on Z3 gave no answer within their limits). The bound rests on the counting
+  argument of the specification (section Histograms) and on the RTL assertion checked in every
+  bench run, and mutant 0 of the second draw survives (run M5).
+- The ECO round routes the whole design again. Routing only the touched nets was tried (run
+  F6): the detailed router reroutes every regular net of a database that another session
+  routed, and with the other nets held as special nets it routed new wires over theirs (206
+  shorts in run F7's LVS). That is written in `flow/eco.tcl`.
+- Run F8 did not start from an empty folder. Its stages up to routing were built from an empty
+  folder by run F7 at commit `08304df` with the same inputs, and F8 redid the ECO stage and
+  everything after it. A single `make signoff` from an empty folder of the current commit has
+  not been run end to end.
+- Release 1.0 is not named. Commit `c4eefb0` passed `signoff run --release` on run F8's
+  database (run F9, 28 groups passed), but the release asks for `make signoff` from a fresh
+  clone with an empty build folder first, and F8 reused F7's routing. That run was not made,
+  so the release waits for it (row `release_from_empty` of `signoff/pending`).
+- The hand-off views have one SPEF, since the kit's extraction rules have one RC corner, and
+  Liberty for the `func` mode only (integration notes, Hand-off views).
+
+RTL freeze was declared at commit `8b27d82` (see the specification, RTL freeze), and the RTL
+has not changed since. The outline was fixed from its scan netlist: die 257.634 x 198.180 um
+(51,057.9 um2), core 255.474 x 196.020 um.
 
 ## Using the repository
 
 Tools: the `signoff` command (the project's sign-off, version 1.6d), Yosys with read_slang,
-OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, GNU make,
-Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`,
-used in place.
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, SymbiYosys with Z3 and ABC (for `make formal`),
+KLayout with its Python module, GNU make, Python 3, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, used in place.
 
 Test command (what CI runs):
 
@@ -80,7 +112,8 @@ Test command (what CI runs):
 This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants` and the
 four-state reset check with its self-test, beside the flow from synthesis through placement
 with the floorplan and scan target check, then `signoff run --early` on the placed database.
-It took 15 minutes 53 seconds here with `THREADS=4`, beside other runs.
+It took 17 minutes 18 seconds here with `THREADS=4` at commit `de808b7`, beside a sign-off
+run.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks (floorplan and scan targets, four-state
@@ -90,7 +123,8 @@ fails on anything short of SIGNOFF PASS. `make signoff RECORD=--record` also ren
 `route`, `eco`, `finish`, `gds` and `views`, each with its database under `build/flow/`; a
 stage is redone when the content of its inputs changes. `THREADS` (default 8) pins the thread
 count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
-a link to a scratch folder before the first run if the checkout is small.
+a link to a scratch folder before the first run if the checkout is small. `make formal` runs
+the SymbiYosys proofs of the histogram and collector properties.
 
 Hand-off views (`make views`), all in `build/flow/views/`: `bseg.gds`, `bseg.odb`, `bseg.v`
 and `bseg.spef` copied from the final stage, `bseg_func.sdc` and `bseg_shift.sdc`, the abstract
@@ -107,9 +141,10 @@ integration notes describe them and what they leave out. The stack-trimming scri
 | `rtl/` | SystemVerilog, one module per file; wrappers name the kit's macros and cells |
 | `tb/` | testbench, reference model, plain-write macro models |
 | `tests/` | the project's own check benches |
+| `formal/` | SymbiYosys proof benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
-| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, GDS layers, layout picture, integration tables |
+| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, path report, GDS layers, layout picture, integration tables |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, records and the sign-off record `signoff.csv` |
