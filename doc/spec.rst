@@ -389,9 +389,11 @@ chain 7 is on ``axi_clk``. They are stitched by placement after global
 placement, with lengths balanced within a clock domain. ``scan_en`` drives the
 test enable of every ``clock_gate``. The scan ports stand in the RTL with
 ``scan_out`` tied low, and the flow connects the chains. Each chain ends on a
-flop that the synchronous reset clears, and no chain ends on a synchronizer
+flop whose synchronous reset takes priority over a clock enable, so it holds
+its reset value while the block is idle, and no chain ends on a synchronizer
 stage. ``scan_out`` is defined only in the ``shift`` mode. In functional mode
-it follows the chain's last flop, which may load unknown data after reset.
+it follows the chain's last flop, which is known after reset but carries no
+function.
 
 Floorplan
 ---------

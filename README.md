@@ -74,7 +74,7 @@ Closed:
 
 Open:
 
-- `signoff/pending` holds one own row, `formal_histogram`: the SymbiYosys proof that the
+- Row `formal_histogram` of `signoff/pending`: the SymbiYosys proof that the
   two-bit pending-carry count of a histogram bin never wraps is undecided (abc pdr and
   k-induction on Z3 gave no answer within their limits). The bound rests on the counting
   argument of the specification (section Histograms) and on the RTL assertion checked in every
