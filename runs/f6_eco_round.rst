@@ -141,3 +141,42 @@ Routing only the touched nets would need the kept wires as fixed shapes that
 the router respects. Making the kept nets special does not do it, and the
 flow's Tcl has no access to the wire shapes needed to turn them into special
 wiring, so we did not take it further here.
+
+The round as it stands
+----------------------
+
+The round of commit ``d59f79b`` removes every signal wire before the global
+router starts and routes the whole design again. Its incremental global
+route finished without overflow on both placements, and the detailed router
+converged to 0 violations. The F5 placement's round is the one of run F8 (its
+routing stage is the same); the F3 placement's was run directly on run F3's
+routed database, with the scripts of the landed commit and 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - F3 placement
+     - F5 placement (run F8)
+   * - Before the round (setup / hold, ps)
+     - 4.5 / 3.3
+     - 2.6 / 3.4
+   * - Cells new or resized
+     - 160
+     - 170
+   * - Nets routed again
+     - 50,590
+     - 50,458
+   * - Global route overflow
+     - 0
+     - 0
+   * - Detailed router violations left
+     - 0
+     - 0
+   * - After the round (setup / hold, ps)
+     - 14.5 / 9.0
+     - 10.5 / 8.6
+
+Only F8's result went through sign-off (SIGNOFF PASS, LVS with 0 opens and 0
+shorts). The F3 placement's result was not signed off.
