@@ -14,7 +14,7 @@ export SDC_SHIFT := $(CURDIR)/constraints/bseg_shift.sdc
 export PLACE_DENSITY
 export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB
 
-.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal clean FORCE
+.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal paths clean FORCE
 all: views
 
 # Each stage depends on a digest of its inputs' content, rewritten only when
@@ -212,6 +212,16 @@ signoff: views
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
 	$(MAKE) -k check_floorplan verify_netlist verify_gds || status=1; \
 	exit $$status
+
+# worst paths by class and port group on the final database, with the
+# parasitics and effective constraints of the sign-off run
+paths: $(FINAL_ODB)
+	for corner in SS FF; do \
+	  PATH_DB=$(FINAL_ODB) PATH_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  PATH_SDC=$(SIGNOFF_OUT)/timing/func/$$corner/effective.sdc PATH_CORNER=$$corner \
+	  PATH_OUT=$(SIGNOFF_OUT)/paths_$$corner.txt $(OPENROAD) scripts/path_report.tcl \
+	  > $(SIGNOFF_OUT)/paths_$$corner.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/paths_$$corner.log; exit 1; }; \
+	done
 
 clean:
 	rm -rf $(BUILD)
