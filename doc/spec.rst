@@ -669,7 +669,15 @@ capacitance with the trimmed rules than with the kit's own file on the same
 layout (62.6 against 59.9 pF on the final database of run F3). Sign-off
 extracts with the kit's file, so the flow's timing is the more pessimistic.
 With the flow's parasitics the worst setup slack at SS is +10.6 ps, against
-+21.9 ps in sign-off. We have not traced the difference to a table.
++21.9 ps in sign-off. The difference is in how the extractor reads the
+trimmed file, not in its values. Every table of the trimmed file equals the
+kit's table of the same name, and only the layer count (7 for 10) and the
+empty ``UNDER`` and ``DIAGUNDER`` tables of M7 differ. On the final database
+of run F8 the flow's own extraction session gives 59.86 pF with the kit's file,
+equal to sign-off's 59.9 pF, and 62.6 pF with the trimmed file, with the
+increase spread over most nets (median 4.5%). A copy of the trimmed file
+with the layer count set back to 10 stops the extractor with a segmentation
+fault, and we have not gone further.
 
 Power grid
 ----------
