@@ -5,8 +5,9 @@ Arugula-BSEG is delivered as a hard block, one per 400G pipeline, routed on M1
 to M7 only. Its GDS holds no shapes on M8, M9 or the vias that reach them. The
 port behaviour is given in the interface specification, and the sizes and
 budgets behind these notes in the specification. Measured figures come from
-the final database of run F8 (commit ``b7d7b7e``) unless a table names
-another run.
+the final database of run F10, the run of release 1.0 from an empty build
+folder at commit ``2d37df7``, unless a table names another run. Its
+databases are the same, byte for byte, as those of run F8.
 
 Outline
 -------
@@ -80,7 +81,7 @@ layer.
    :widths: 14 86
 
    * - Layer
-     - Shapes of the block over the keep-out (run F8)
+     - Shapes of the block over the keep-out (run F10)
    * - M1 to M4
      - None.
    * - M5
@@ -110,7 +111,7 @@ open on M7 for this, and no other wire of the block lies in those columns.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - M7 straps (run F8)
+   * - M7 straps (run F10)
      - VSS
      - VDD
      - Both
@@ -143,12 +144,12 @@ The first VSS centre is 5.400 um from the core's west edge, and each VDD strap
 stands 0.768 um east of its VSS strap (0.224 um apart). A chip grid on a
 21.6 um pitch per net with these offsets lands on every strap.
 
-On the sustained workload the block takes 83.9 mW at TT (run F8). This
+On the sustained workload the block takes 83.9 mW at TT (run F10). This
 includes 34 mW of macro power at full load (4 mW for each of the four list
 macros, 3 mW for each flow-state macro, 2 mW for each histogram macro), which
 is an estimate because the macros carry no characterized power. Fed along every
 M7 strap, the block's own static drop at that power is 1.68% on VDD and 1.65%
-on VSS (run F8), within its budget of 3% per rail. Fed only at the strap ends
+on VSS (run F10), within its budget of 3% per rail. Fed only at the strap ends
 the drop would be several times larger. The chip's drop up to the straps adds
 to the block's, so it must be budgeted at the chip level.
 
@@ -263,9 +264,10 @@ driver and a 4 fF load at each pin. Minimum input and output delays are 0.
 
 The Liberty models were checked against these budgets when they were written.
 The table gives the worst slack of each group of ports in the model and in
-sign-off (run F3, ``func`` mode). The model leaves out the input driver and
-the 5% OCV derate, which the chip applies itself, so its input slack is larger
-than sign-off's. Its output setup slack agrees with sign-off's within 10 ps.
+sign-off (run F10, ``func`` mode, ``scripts/path_report.tcl`` on sign-off's
+parasitics and constraints). The model leaves out the input driver, so its
+input slack is larger than sign-off's. Its output setup slack agrees with
+sign-off's within 6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -276,21 +278,21 @@ than sign-off's. Its output setup slack agrees with sign-off's within 10 ps.
      - Output setup at SS, model / sign-off (ps)
      - Input hold at FF, model / sign-off (ps)
    * - ``md_``
-     - 398 / 339
-     - 321 / 319
-     - 46 / 19
+     - 398.5 / 339.6
+     - 311.6 / 308.4
+     - 43.6 / 16.9
    * - ``col_``
-     - 140 / 78
-     - 100 / 101
-     - 60 / 48
+     - 133.0 / 71.9
+     - 105.9 / 106.9
+     - 55.8 / 30.1
    * - ``axil_``
-     - 849 / 788
-     - 889 / 894
-     - 34 / 11
+     - 854.9 / 793.7
+     - 887.0 / 892.4
+     - 33.3 / 10.5
    * - ``scan_``
-     - 473 / 418
-     - 316 / 320
-     - 33 / 10
+     - 472.9 / 420.0
+     - 299.6 / 303.1
+     - 31.4 / 6.2
 
 Resets
 ------
@@ -343,7 +345,7 @@ invert its data, and the test patterns must follow the netlist.
 
    * - Chain
      - Clock
-     - Flops (run F8)
+     - Flops (run F10)
    * - 0 to 6 (``scan_in[6:0]``, ``scan_out[6:0]``)
      - ``core_clk``
      - 1,382 or 1,383 each
@@ -357,7 +359,7 @@ clocks shift at 100 MHz (10 ns), so one load of the longest chain takes about
 the reset synchronizers are not on a chain. ``scan_out`` has a meaning only in
 the ``shift`` mode. Each chain ends on a flop that reset clears and that holds
 while the block is idle, so ``scan_out`` is known after reset (the four-state
-reset check of run F8), but it carries no function, and the chip must not use
+reset check of run F10), but it carries no function, and the chip must not use
 it outside test.
 
 Hand-off views
@@ -394,14 +396,17 @@ database.
      - Each model's port arcs against the budgets above.
 
 The kit's extraction rules hold a single RC model, so there is no maximum or
-minimum RC corner. One SPEF, extracted with the flow's seven-metal rules,
-serves SS and FF alike, and sign-off also times all three corners with one
-extraction. The chip must add its own RC margin. The flow's rules give 4.6%
-more wire capacitance than the kit's own file, with which sign-off extracts
-(62.6 against 59.9 pF in run F3), so timing on the hand-off SPEF is slightly
-pessimistic. In run F3, with it and ``bseg_func.sdc``, the worst setup slack
-at SS was +10.6 ps, against +21.9 ps in sign-off, and the worst hold slack at
-FF +8.9 ps, against +8.3 ps.
+minimum RC corner. Sign-off extracts once and times SS, TT and FF with the
+same parasitics (its three SPEF files of run F10 are identical), and one SPEF,
+extracted with the flow's seven-metal rules, serves SS and FF alike here. The
+chip must add its own RC margin. The flow's rules give 4.6% more wire
+capacitance than the kit's own file, with which sign-off extracts (62.6
+against 59.9 pF in run F10, see the specification, Seven-metal stack), so
+setup on the hand-off SPEF is slightly pessimistic. In run F10, with it and
+``bseg_func.sdc``, the worst setup slack at SS was +10.5 ps, against +16.5 ps
+in sign-off, and the worst hold slack at FF +9.0 ps, against +6.2 ps. The
+chip's hold check on the block should therefore keep 3 ps of margin over the
+hand-off views.
 
 The Liberty models leave out these arcs:
 
@@ -428,7 +433,7 @@ characterized power, so every figure that rests on them is an estimate. These
 are the setup and hold slack of the paths into and out of the macros, which
 sign-off times with twice the usual derate, the 34 mW of macro power, the
 83.9 mW in total and the static drop. The block's worst setup path (+16.5 ps
-at SS in run F8) runs between flops in an update lane and does not rest on
+at SS in run F10) runs between flops in an update lane and does not rest on
 the macro models. Neither do the port figures, since every port is registered
 next to its pins.
 

@@ -1,6 +1,6 @@
 .. This file is written by scripts/integration_tables.tcl. Edit the script, not the table.
 
-The table is generated from the final database of run F8 by
+The table is generated from the final database of run F10 by
 ``scripts/integration_tables.tcl``. Positions are pin centres in um from the
 block's lower left corner.
 

@@ -226,3 +226,12 @@ folder, one file per run.
      - 
      - 0
      - 7,700 (49,749 placed cells)
+   * - F10
+     - release 1.0: make signoff from an empty folder, then the release bars, both SIGNOFF PASS, own checks pass
+     - 16
+     - +16.5
+     - 0
+     - +6.2 (FF)
+     - 0 in the ECO's global route
+     - 0
+     - 7,700 (49,749 placed cells)

@@ -11,23 +11,23 @@ the SS corner, with 11 SRAM macros.
 
 ![Floorplan of the final database](doc/bseg_layout.png)
 
-The picture is drawn by `make picture` from the final database of run F8: the four flow-state
+The picture is drawn by `make picture` from the final database of run F10, release 1.0: the four flow-state
 macros (blue), the two pairs of burst-list macros (orange) and the three histogram macros
 (purple), the placed logic over the rows, the northeast keep-out, the pin edges by interface
 and the M6 and M7 straps.
 
 ## Targets and measured results
 
-Figures come from run F8 (record `runs/f8_signoff.rst`), `make signoff THREADS=8` with the
-scripts of commit `b7d7b7e` (QUEUE_DEPTH 16). Its stages up to routing were built in an
-empty folder by run F7 at commit `08304df`, with the same inputs, and F8 redid the ECO stage
-and everything after it. Timing rests on the abstract SRAM models, so slack into and out of
-the macros is an estimate, and so is the macro power.
+Figures come from run F10 (record `runs/f10_release.rst`), the release run of release 1.0 at
+commit `2d37df7`: `make signoff THREADS=8 RECORD=--record` in a fresh clone with an empty
+build folder, then `signoff run signoff/bseg.toml --release`, both passing (QUEUE_DEPTH 16).
+Timing rests on the abstract SRAM models, so slack into and out of the macros is an estimate,
+and so is the macro power.
 
-| target | required | measured (run F8, commit `b7d7b7e`) |
+| target | required | measured (run F10, commit `2d37df7`) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 groups passed, 7 not applicable) |
-| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +16.5 ps (`func`), +1,076.8 ps (`shift`, 10 ns) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (27 groups passed) and in the release run (28 passed) |
+| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +16.5 ps (`func`), +5,510.9 ps (`shift`, 10 ns) |
 | hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.2 ps at FF, +13.6 ps at TT, +18.7 ps at SS |
 | clock skew, port skew, clock slew | sign-off bars | 72.3 ps at the registers, 27.6 ps at the port registers, 39.5 ps |
 | sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run) |
@@ -49,28 +49,33 @@ the macros is an estimate, and so is the macro power.
 
 The SDC sets no clock-path slew limit, so the own clock-slew check does not apply; the sign-off
 electrical group holds every pin, clock pins included, to the Liberty limit. The worst paths of
-each class, with where their time goes, are in the record of run F8.
+each class, with where their time goes, are in the record of run F8, whose databases are the
+same, byte for byte, as F10's.
 
 ## What is closed and what is open
 
-**Status: SIGNOFF PASS with every own check passing (run F8), and the release bars passed
-(run F9); two own items open, and release 1.0 not named.**
+**Status: release 1.0 is commit `2d37df7` (run F10): SIGNOFF PASS in `make signoff` from an
+empty build folder and in the release run, with every own check passing. One own item stays
+open (the histogram proof, below).**
 
 Closed:
 
-- Run F8 gave SIGNOFF PASS in both modes (`func` and `shift`) at SS, TT and FF, the die-area
-  goal of the outline included, and the project's own checks passed on its final database:
-  floorplan and scan targets, the four-state reset check and the scan shift simulation on the
-  final netlist, the SLVT share, the grid track table, the clock report and the GDS layer
-  audit.
+- Run F10 built every stage from an empty build folder in a fresh clone and gave SIGNOFF PASS
+  in both modes (`func` and `shift`) at SS, TT and FF, the die-area goal of the outline
+  included. The project's own checks passed on its final database: floorplan and scan targets,
+  the four-state reset check and the scan shift simulation on the final netlist, the SLVT
+  share, the grid track table, the clock report and the GDS layer audit. The release run on
+  the same database passed the release bars (28 groups).
 - The four-state reset miss of runs F3 and F4 (`scan_out[4]`) is cured at its cause: every scan
   chain ends on a flop whose synchronous reset takes priority over a clock enable, so it holds
-  its reset value while the block is idle (runs F5, F7 and F8).
+  its reset value while the block is idle (runs F5, F7, F8 and F10).
 - The ECO stage no longer overflows in its incremental global route. On a routed database the
   global router counted every net twice, once by its wires and once by its guides; the round
-  now removes the wires before the router starts (runs F6 and F8).
+  now removes the wires before the router starts (runs F6, F8 and F10).
 - Surviving mutants of the second draw: 102 is caught by the new `high_word` bench run, and 28
   and 101 are proved invisible at the ports by `make formal` (run M5).
+- Hand-off views are built by `make views` from the final database, and the integration notes
+  carry the figures of run F10.
 
 Open:
 
@@ -83,16 +88,15 @@ Open:
   F6): the detailed router reroutes every regular net of a database that another session
   routed, and with the other nets held as special nets it routed new wires over theirs (206
   shorts in run F7's LVS). That is written in `flow/eco.tcl`.
-- Run F8 did not start from an empty folder. Its stages up to routing were built from an empty
-  folder by run F7 at commit `08304df` with the same inputs, and F8 redid the ECO stage and
-  everything after it. A single `make signoff` from an empty folder of the current commit has
-  not been run end to end.
-- Release 1.0 is not named. Commit `c4eefb0` passed `signoff run --release` on run F8's
-  database (run F9, 28 groups passed), but the release asks for `make signoff` from a fresh
-  clone with an empty build folder first, and F8 reused F7's routing. That run was not made,
-  so the release waits for it (row `release_from_empty` of `signoff/pending`).
-- The hand-off views have one SPEF, since the kit's extraction rules have one RC corner, and
-  Liberty for the `func` mode only (integration notes, Hand-off views).
+- The sign-off DRC deck runs on a draw of 104 of the die's 520 windows in every run, F10
+  included (record of run F10).
+- The flow's trimmed extraction rules give 4.6% more wire capacitance than the kit's file on
+  the same layout, although every table in them is the kit's (specification, Seven-metal
+  stack). The flow's own timing and the hand-off SPEF are therefore a little pessimistic for
+  setup against sign-off's, and the hand-off views read hold 3 ps better than sign-off.
+- The hand-off views have one SPEF, since the kit's extraction rules have one RC corner and
+  sign-off times all three corners on one extraction, and Liberty for the `func` mode only
+  (integration notes, Hand-off views).
 
 RTL freeze was declared at commit `8b27d82` (see the specification, RTL freeze), and the RTL
 has not changed since. The outline was fixed from its scan netlist: die 257.634 x 198.180 um
@@ -124,7 +128,9 @@ fails on anything short of SIGNOFF PASS. `make signoff RECORD=--record` also ren
 stage is redone when the content of its inputs changes. `THREADS` (default 8) pins the thread
 count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
 a link to a scratch folder before the first run if the checkout is small. `make formal` runs
-the SymbiYosys proofs of the histogram and collector properties.
+the SymbiYosys proofs of the histogram and collector properties. After `make signoff`,
+`make paths` writes the worst path of each class and the worst slack of each port group at SS
+and FF on the sign-off run's parasitics and constraints (`build/signoff/flow/paths_*.txt`).
 
 Hand-off views (`make views`), all in `build/flow/views/`: `bseg.gds`, `bseg.odb`, `bseg.v`
 and `bseg.spef` copied from the final stage, `bseg_func.sdc` and `bseg_shift.sdc`, the abstract
