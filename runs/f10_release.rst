@@ -146,7 +146,20 @@ What this run did not show
 --------------------------
 
 The sign-off DRC deck ran on a draw of 104 of the die's 520 windows, as in
-every earlier run. Two further draws on the release database are recorded
-below. The proof of the histogram's pending-carry bound (``signoff/pending``,
+every earlier run. Two further draws on the release database, ``signoff run
+--only drc --seed 2`` and ``--seed 3`` (4 threads each, about 15 minutes),
+also passed, with 0 markers beyond the rules that stock blocks break (36,781
+and 37,681 markers in 14 such rules). We did not measure how far the three
+draws overlap, so the whole die has not been shown clean.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 891 s
+           note: the deck ran on 104 of the die's 520 windows; --seed draws others
+           note: 36781 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 875 s
+           note: the deck ran on 104 of the die's 520 windows; --seed draws others
+           note: 37681 markers lie in 14 rules that stock blocks break too, and are not judged
+ The proof of the histogram's pending-carry bound (``signoff/pending``,
 row ``formal_histogram``) is not part of sign-off and is recorded in run M6.
 The ECO round still routes the whole design again (run F6).

@@ -88,8 +88,9 @@ Open:
   F6): the detailed router reroutes every regular net of a database that another session
   routed, and with the other nets held as special nets it routed new wires over theirs (206
   shorts in run F7's LVS). That is written in `flow/eco.tcl`.
-- The sign-off DRC deck runs on a draw of 104 of the die's 520 windows in every run, F10
-  included (record of run F10).
+- The sign-off DRC deck runs on a draw of 104 of the die's 520 windows in every run. On the
+  release database the default draw and two more (seeds 2 and 3) passed; their overlap was not
+  measured, so the whole die has not been shown clean (record of run F10).
 - The flow's trimmed extraction rules give 4.6% more wire capacitance than the kit's file on
   the same layout, although every table in them is the kit's (specification, Seven-metal
   stack). The flow's own timing and the hand-off SPEF are therefore a little pessimistic for
