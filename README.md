@@ -117,8 +117,8 @@ Test command (what CI runs):
 This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants` and the
 four-state reset check with its self-test, beside the flow from synthesis through placement
 with the floorplan and scan target check, then `signoff run --early` on the placed database.
-It took 17 minutes 18 seconds here with `THREADS=4` at commit `de808b7`, beside a sign-off
-run.
+It took 16 minutes 32 seconds here through `.ci/run` with an empty `HOME` and `THREADS=4` at commit `6337808`, beside a proof job
+in the background.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks (floorplan and scan targets, four-state
