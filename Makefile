@@ -190,15 +190,29 @@ verify_gds: $(GDS)
 	$(PYTHON_EXE) scripts/gds_layer_audit.py $(GDS)
 
 # proofs on SymbiYosys: the lane and collector handshakes, then the histogram
-# pending-carry count. sby exits non-zero on a failed, undecided or timed-out
-# task, and that fails the target.
+# pending-carry count in layers, each task assuming only the layers below it
+# and the read spacing that task spacing proves. sby exits non-zero on a
+# failed, undecided or timed-out task, and that fails the target. Each
+# deliberately false twin must fail with a counterexample (sby status 2).
 FORMAL_DIR ?= build/formal
+GROUPS := 0 1 2 3 4 5 6 7
+HISTOGRAM_TASKS := spacing links prove_steps_a prove_steps_d prove_steps_f \
+  $(foreach part,b c e,$(foreach group,$(GROUPS),prove_steps_$(part)$(group))) \
+  $(foreach part,a b c d e f g h i,prove_totals_$(part)) prove
+HISTOGRAM_FALSE := false_links false_steps false_totals false_prove false_bound
 formal:
 	@mkdir -p $(FORMAL_DIR)
 	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/wait_count lane_collector.sby wait_count
 	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/state_capture lane_collector.sby state_capture
-	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/histogram_carry histogram_carry.sby prove
-	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/histogram_bound histogram_carry.sby bound
+	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/false_ring lane_collector.sby false_ring; \
+	  status=$$?; [ $$status -eq 2 ] || { echo "false_ring: sby status $$status, a counterexample was expected"; exit 1; }
+	cd formal && for task in $(HISTOGRAM_FALSE); do \
+	  sby -f -d $(CURDIR)/$(FORMAL_DIR)/$$task histogram_carry.sby $$task; \
+	  status=$$?; [ $$status -eq 2 ] || { echo "$$task: sby status $$status, a counterexample was expected"; exit 1; }; \
+	done
+	cd formal && for task in $(HISTOGRAM_TASKS); do \
+	  sby -f -d $(CURDIR)/$(FORMAL_DIR)/$$task histogram_carry.sby $$task || exit 1; \
+	done
 
 # whole sign-off from a clean build: the command with every check, then the
 # project's own checks. Anything short of SIGNOFF PASS, an open item too,

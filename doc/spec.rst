@@ -759,11 +759,12 @@ obligation that spans both domains, such as an AXI histogram read, stays strong
 at a core reset. The histogram unit also asserts that no pending-carry count
 wraps, and every bench run on the RTL checks it.
 
-``make formal`` runs SymbiYosys on the proof benches in ``formal/``, with abc
-pdr as the engine and z3 to replay a counterexample. Both benches give the
-design free inputs and let the register block run on the core clock, so it
-can raise histogram reads and register writes at least as often as in the
-block. Macro read data is free, since no stored word reaches the properties.
+``make formal`` runs SymbiYosys on the proof benches in ``formal/``. Both
+benches give the design free inputs and let the register block run on the
+core clock, so it can raise histogram reads and register writes at least as
+often as in the block. Macro read data is free, since no stored word reaches
+the properties. The lane and collector tasks run on abc pdr, with z3 to
+replay a counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -778,27 +779,57 @@ block. Macro read data is free, since no stored word reaches the properties.
      - On the whole block, the collector writes a ring entry into its buffer
        or sends the state beat only after a state capture since the last core
        reset, not counting the cycle right after a reset cycle.
-   * - ``prove``
-     - On ``bseg_hist`` and the register block, the RTL assertion that no
-       pending-carry count wraps, with both record slots free to close in every
-       cycle.
-   * - ``bound``
-     - The same bench, no bin ever holds three pending carries.
    * - ``spacing``
-     - The same bench, two macro reads of histogram 0 are at least five
-       cycles apart, also across a one-cycle AXI reset.
-   * - ``induction``
-     - The same bench with that spacing assumed, k-induction on smtbmc z3 of
-       the bound with three invariants of ours (a budget of counts held, a
-       weight of bins close to a second carry, and a per-bin limit).
+     - On ``bseg_hist`` and the register block, two macro reads of histogram
+       0 are at least five cycles apart, also across a one-cycle AXI reset.
+   * - ``links``
+     - The same bench, the flops that the proof adds hold the sums and bin
+       weights that they track.
+   * - ``prove_steps``
+     - For each group of eight bins, how far one cycle can move its pending
+       counts, low counts, increments taken since a first carry and queue
+       weight, and two facts of the flush select. Tasks ``prove_steps_a`` to
+       ``prove_steps_f`` prove it in parts, those of the low counts, the
+       increments taken and the queue weight one group a task (``_b0`` to
+       ``_b7``, ``_c0`` to ``_c7``, ``_e0`` to ``_e7``).
+   * - ``prove_totals``
+     - The same steps over all 64 bins, the budget step, and that a bin
+       holding two carries is flushed once the queue ahead of it is short.
+       Tasks ``prove_totals_a`` to ``prove_totals_i`` take one lemma each.
+   * - ``prove``
+     - The RTL assertion that no pending-carry count wraps, with both record
+       slots free to close in every cycle, together with a budget of counts
+       held, a queue weight of bins close to a second carry and a per-bin
+       limit.
+   * - ``bound_steps``, ``bound_totals``, ``bound``
+     - The same three layers with the tight weights, and no bin ever holds
+       three pending carries.
+
+The pending-carry proof is k-induction on smtbmc z3 in layers. Each task
+proves one layer and assumes only the layers below it and the read spacing,
+each proved by a task of its own on the same bench, so no task assumes what it
+proves. A sum in any one check runs over at most eight terms, because the
+solvers did not finish one step of a 64-term budget in hours. The budget
+weighs every count held, every increment that a pending bin took since its
+first carry and every low count. A flush frees more than the two increments of
+a cycle can cost, so the budget grows only while nothing is pending or in a
+cycle that an AXI read takes, which a term of the read gap covers. The queue weight
+counts the bins holding two carries and those one or two increments from a
+second carry, and limits how long such a bin waits. The wrap alone allows
+small weights (8, 2 and 1), and the bound of two carries needs the tight ones
+(80, 27 and 5).
 
 The histogram tasks keep the assertions of histogram 0 and drop those of the
 other two, which are copies of the same logic with inputs of the same kind
-(``prove_all`` keeps all three). Task ``idle_bound`` is a bounded search for a
-third carry from every state without a pending carry. Tasks ``false_bound``
-and ``false_ring`` hold deliberately false properties and must fail with a
-counterexample. The histogram tasks have a three-hour limit,
-and a task that ends undecided fails the target like a failed proof. So far
-neither histogram task has finished, so ``make formal`` fails on ``prove``.
-Task ``spacing`` passes, and task ``induction``, which is not part of the
-target, has not finished either.
+(``prove_all`` keeps all three, on abc pdr). Task ``idle_bound`` is a bounded
+search for a third carry from every state without a pending carry. Tasks
+``false_ring``, ``false_links``, ``false_steps``, ``false_totals``,
+``false_prove`` and ``false_bound`` hold deliberately false properties, and
+``make formal`` runs them first and requires each to fail with a
+counterexample. The proof tasks have a three-hour limit, and a task that ends
+undecided fails the target like a failed proof. In run M6, 24 of the 39
+histogram proof tasks passed, including every part of the low counts and the
+queue weight, and 15 got no verdict in 39 to 64 minutes: the increments taken in
+each group, six lemmas over all bins and ``prove`` itself. So ``make formal``
+still fails, and the bound rests on the argument in Histograms above and on
+the RTL assertion in every bench run.

@@ -235,3 +235,12 @@ folder, one file per run.
      - 0 in the ECO's global route
      - 0
      - 7,700 (49,749 placed cells)
+   * - M6
+     - pending-carry proof in layers, 24 of 39 tasks proved, 15 undecided
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -79,11 +79,12 @@ Closed:
 
 Open:
 
-- Row `formal_histogram` of `signoff/pending`: the SymbiYosys proof that the
-  two-bit pending-carry count of a histogram bin never wraps is undecided (abc pdr and
-  k-induction on Z3 gave no answer within their limits). The bound rests on the counting
-  argument of the specification (section Histograms) and on the RTL assertion checked in every
-  bench run, and mutant 0 of the second draw survives (run M5).
+- Row `formal_histogram` of `signoff/pending`: the SymbiYosys proof that the two-bit
+  pending-carry count of a histogram bin never wraps is still undecided. Run M6 cut it into
+  layers whose checks add at most eight terms: 24 of its 39 tasks passed and 15 got no verdict
+  in 39 to 64 minutes on Z3, the top proof among them, so `make formal` fails. The bound rests
+  on the counting argument of the specification (section Histograms) and on the RTL assertion
+  checked in every bench run, and mutant 0 of the second draw survives (runs M5 and M6).
 - The ECO round routes the whole design again. Routing only the touched nets was tried (run
   F6): the detailed router reroutes every regular net of a database that another session
   routed, and with the other nets held as special nets it routed new wires over theirs (206
