@@ -11,8 +11,8 @@ the SS corner, with 11 SRAM macros.
 
 ![Floorplan of the final database](doc/bseg_layout.png)
 
-The picture is drawn by `make picture` from the final database of run F10, release 1.0: the four flow-state
-macros (blue), the two pairs of burst-list macros (orange) and the three histogram macros
+The picture is drawn by `make picture` from the final database of run F10, release 1.0: the
+four flow-state macros (blue), the two pairs of burst-list macros (orange) and the three histogram macros
 (purple), the placed logic over the rows, the northeast keep-out, the pin edges by interface
 and the M6 and M7 straps.
 
@@ -41,7 +41,7 @@ and so is the macro power.
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 |
 | static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 83.9 mW at TT) |
 | grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% |
-| routing | no router, antenna or DRC violation beyond a stock block's | 0 router, 0 DRC beyond stock; the kit states no antenna rules |
+| routing | no router, antenna or DRC violation beyond a stock block's | 0 router; 0 DRC beyond stock in the deck's windows (three draws of 104 of 520); the kit states no antenna rules |
 | LVS (metal traced to cell pins) | no open or short | 0 opens, 0 shorts |
 | layers | M1 to M7 only, no shapes on M8, M9 or their vias | GDS layer audit: none |
 | scan | 8 chains, balanced within a domain | 5 x 1,383 and 2 x 1,382 flops on `core_clk`, 401 on `axi_clk`; shift simulation passes on all 8 |
