@@ -191,28 +191,28 @@ verify_gds: $(GDS)
 
 # proofs on SymbiYosys: the lane and collector handshakes, then the histogram
 # pending-carry count in layers, each task assuming only the layers below it
-# and the read spacing that task spacing proves. sby exits non-zero on a
-# failed, undecided or timed-out task, and that fails the target. Each
+# and the read spacing that task spacing proves. Tasks bound_* repeat the
+# layers with the tight weights of the two-carry bound. sby exits non-zero on
+# a failed, undecided or timed-out task, and that fails the target. Each
 # deliberately false twin must fail with a counterexample (sby status 2).
+# The tasks are independent, so make -j runs them side by side.
 FORMAL_DIR ?= build/formal
-GROUPS := 0 1 2 3 4 5 6 7
-HISTOGRAM_TASKS := spacing links prove_steps_a prove_steps_d prove_steps_f \
-  $(foreach part,b c e,$(foreach group,$(GROUPS),prove_steps_$(part)$(group))) \
-  $(foreach part,a b c d e f g h i,prove_totals_$(part)) prove
-HISTOGRAM_FALSE := false_links false_steps false_totals false_prove false_bound
-formal:
+LANE_TASKS := wait_count state_capture
+HISTOGRAM_LAYERS := links bins level1 level2 level3 level4 level5 level6 identity select budget queue limits
+HISTOGRAM_TASKS := spacing $(HISTOGRAM_LAYERS) prove $(addprefix bound_,$(HISTOGRAM_LAYERS)) bound
+FALSE_TASKS := false_ring false_links false_bins false_tree false_select false_prove false_bound
+sby_file = $(if $(filter $(1),$(LANE_TASKS) false_ring),lane_collector.sby,histogram_carry.sby)
+formal: $(addprefix formal-proof-,$(LANE_TASKS) $(HISTOGRAM_TASKS)) $(addprefix formal-false-,$(FALSE_TASKS))
+formal-proof-%:
 	@mkdir -p $(FORMAL_DIR)
-	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/wait_count lane_collector.sby wait_count
-	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/state_capture lane_collector.sby state_capture
-	cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/false_ring lane_collector.sby false_ring; \
-	  status=$$?; [ $$status -eq 2 ] || { echo "false_ring: sby status $$status, a counterexample was expected"; exit 1; }
-	cd formal && for task in $(HISTOGRAM_FALSE); do \
-	  sby -f -d $(CURDIR)/$(FORMAL_DIR)/$$task histogram_carry.sby $$task; \
-	  status=$$?; [ $$status -eq 2 ] || { echo "$$task: sby status $$status, a counterexample was expected"; exit 1; }; \
-	done
-	cd formal && for task in $(HISTOGRAM_TASKS); do \
-	  sby -f -d $(CURDIR)/$(FORMAL_DIR)/$$task histogram_carry.sby $$task || exit 1; \
-	done
+	@cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/$* $(call sby_file,$*) $* > $(CURDIR)/$(FORMAL_DIR)/$*.log 2>&1; \
+	  status=$$?; grep -h 'DONE\|Elapsed clock' $(CURDIR)/$(FORMAL_DIR)/$*.log | sed 's/^SBY [0-9:]* //'; \
+	  [ $$status -eq 0 ] || { echo "$*: sby status $$status, a proof was expected"; exit 1; }
+formal-false-%:
+	@mkdir -p $(FORMAL_DIR)
+	@cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/$* $(call sby_file,$*) $* > $(CURDIR)/$(FORMAL_DIR)/$*.log 2>&1; \
+	  status=$$?; grep -h 'DONE\|failed assertion' $(CURDIR)/$(FORMAL_DIR)/$*.log | sed 's/^SBY [0-9:]* //'; \
+	  [ $$status -eq 2 ] || { echo "$*: sby status $$status, a counterexample was expected"; exit 1; }
 
 # whole sign-off from a clean build: the command with every check, then the
 # project's own checks. Anything short of SIGNOFF PASS, an open item too,
@@ -224,7 +224,7 @@ signoff: views
 	@mkdir -p build/signoff; status=0; \
 	signoff run signoff/bseg.toml -D build=$(BUILD) -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
-	$(MAKE) -k check_floorplan verify_netlist verify_gds || status=1; \
+	$(MAKE) -k -j $(THREADS) check_floorplan verify_netlist verify_gds formal || status=1; \
 	exit $$status
 
 # worst paths by class and port group on the final database, with the

@@ -228,9 +228,10 @@ one carry while 15 increments refilled its low bits. All bins together gain at
 most two increments a cycle and lose one pending bin a cycle to the flush, so
 even from every low count at 15 only a few bins hold two carries at once. The
 worst case is therefore two carries, and the third count value is margin.
-The tool proof of this bound and of the no-wrap assertion has not finished
-(see Verification), so for now the bound rests on this argument, and every
-bench run on the RTL checks the assertion.
+``make formal`` proves this bound and the RTL assertion that no count wraps
+(see Verification), with both record slots closing in every cycle, which is
+twice the rate that the ports allow. Every bench run on the RTL also checks the
+assertion.
 
 Collector
 ---------
@@ -783,53 +784,59 @@ replay a counterexample.
      - On ``bseg_hist`` and the register block, two macro reads of histogram
        0 are at least five cycles apart, also across a one-cycle AXI reset.
    * - ``links``
-     - The same bench, the flops that the proof adds hold the sums and bin
-       weights that they track.
-   * - ``prove_steps``
-     - For each group of eight bins, how far one cycle can move its pending
-       counts, low counts, increments taken since a first carry and queue
-       weight, and two facts of the flush select. Tasks ``prove_steps_a`` to
-       ``prove_steps_f`` prove it in parts, those of the low counts, the
-       increments taken and the queue weight one group a task (``_b0`` to
-       ``_b7``, ``_c0`` to ``_c7``, ``_e0`` to ``_e7``).
-   * - ``prove_totals``
-     - The same steps over all 64 bins, the budget step, and that a bin
-       holding two carries is flushed once the queue ahead of it is short.
-       Tasks ``prove_totals_a`` to ``prove_totals_i`` take one lemma each.
+     - A flop loaded with the sum of the bins' next budget weights equals the
+       sum of their budget weights in the following cycle, and the same for
+       the queue weight.
+   * - ``bins``
+     - For each bin, how far one cycle can move its budget and queue weight,
+       what its increments and its flush count for, and that its slack terms
+       are not negative.
+   * - ``level1`` to ``level6``
+     - The same bounds for each node of a binary tree of sums over the bins,
+       level by level, from the two nodes below it.
+   * - ``identity``
+     - Each slack term of the root equals the difference of the sides of its
+       inequality, an identity of sums over the 64 bins.
+   * - ``select``
+     - The root inequalities, the flush select facts, and that a bin holding
+       two carries is flushed once the queue weight and read gap are small.
+   * - ``budget``, ``queue``, ``limits``
+     - The budget and the queue weight stay within their limits, and so does
+       the per-bin limit of every bin holding two carries.
    * - ``prove``
      - The RTL assertion that no pending-carry count wraps, with both record
-       slots free to close in every cycle, together with a budget of counts
-       held, a queue weight of bins close to a second carry and a per-bin
-       limit.
-   * - ``bound_steps``, ``bound_totals``, ``bound``
-     - The same three layers with the tight weights, and no bin ever holds
-       three pending carries.
+       slots free to close in every cycle.
+   * - ``bound_links`` to ``bound``
+     - The same layers with the tight weights, ending in the bound that no
+       bin ever holds three pending carries.
 
 The pending-carry proof is k-induction on smtbmc z3 in layers. Each task
-proves one layer and assumes only the layers below it and the read spacing,
-each proved by a task of its own on the same bench, so no task assumes what it
-proves. A sum in any one check runs over at most eight terms, because the
-solvers did not finish one step of a 64-term budget in hours. The budget
-weighs every count held, every increment that a pending bin took since its
-first carry and every low count. A flush frees more than the two increments of
-a cycle can cost, so the budget grows only while nothing is pending or in a
-cycle that an AXI read takes, which a term of the read gap covers. The queue weight
-counts the bins holding two carries and those one or two increments from a
-second carry, and limits how long such a bin waits. The wrap alone allows
-small weights (8, 2 and 1), and the bound of two carries needs the tight ones
-(80, 27 and 5).
+proves one layer and assumes only layers below it and the read spacing, each
+proved by a task of its own on the same bench, so no task assumes what it
+proves. The budget weighs every count held, every increment that a pending bin
+took since its first carry and every low count. A flush frees more than the
+two increments of a cycle can cost, so the budget grows only while nothing is
+pending or in a cycle that an AXI read takes, which a term of the read gap
+covers. The queue weight counts the bins holding two carries and those one or
+two increments from a second carry, and limits how long such a bin waits. The
+wrap alone allows small weights (8, 2 and 1), and the bound of two carries
+needs the tight ones (80, 27 and 5).
 
-The histogram tasks keep the assertions of histogram 0 and drop those of the
-other two, which are copies of the same logic with inputs of the same kind
-(``prove_all`` keeps all three, on abc pdr). Task ``idle_bound`` is a bounded
-search for a third carry from every state without a pending carry. Tasks
-``false_ring``, ``false_links``, ``false_steps``, ``false_totals``,
-``false_prove`` and ``false_bound`` hold deliberately false properties, and
-``make formal`` runs them first and requires each to fail with a
-counterexample. The proof tasks have a three-hour limit, and a task that ends
-undecided fails the target like a failed proof. In run M6, 24 of the 39
-histogram proof tasks passed, including every part of the low counts and the
-queue weight, and 15 got no verdict in 39 to 64 minutes: the increments taken in
-each group, six lemmas over all bins and ``prove`` itself. So ``make formal``
-still fails, and the bound rests on the argument in Histograms above and on
-the RTL assertion in every bench run.
+Sums over 64 bins are what the solver finds hard, so every inequality of a bin
+is carried to the root as a slack term in a binary tree of sums. A level's task
+proves constant bounds of each node from the two nodes below it, and the
+task script cuts the level below from its drivers (Yosys ``cutpoint``), so
+that those nodes are free values that only their proved bounds constrain.
+Over-approximating them this way can only make a check harder to pass. Task
+``identity`` then shows, on the uncut tree, that each slack of the root equals
+the difference of its sides, which Z3 settles by rewriting the sums. The tasks
+above the root cut the root in the same way. The histogram tasks keep the
+assertions of histogram 0 and drop those of the other two, which are copies of
+the same logic with inputs of the same kind.
+
+Tasks ``false_ring``, ``false_links``, ``false_bins``, ``false_tree``,
+``false_select``, ``false_prove`` and ``false_bound`` hold deliberately false
+properties on the same benches, and ``make formal`` requires each to fail with
+a counterexample. The proof tasks have a three-hour limit, and a task that ends
+undecided fails the target like a failed proof. In run M7 every proof task
+passed and every false twin failed, in 13 min 41 s with six jobs.

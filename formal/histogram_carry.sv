@@ -113,24 +113,12 @@ module histogram_carry (
     started <= 1'b1;
   end
 
-`ifdef IDLE_START
-  // Any state with no pending carry, for a bounded search from every idle start: low counts,
-  // record pipeline and register block are free in the first cycle.
-  always_comb begin
-    if (!started) begin
-      for (int i = 0; i < 64; i++) begin
-        assume (hist.histogram[0].pending[i] == 2'd0);
-      end
-    end
-  end
-`else
   // both resets in the first cycle
   always_comb begin
     if (!started) begin
       assume (core_reset && axi_reset);
     end
   end
-`endif
 
 `ifdef PENDING_BOUND
   // no bin ever holds three carries
@@ -200,10 +188,11 @@ module histogram_carry (
   // weights
   // The budget weighs HELD per count held, TAKEN per increment that a pending bin took since its
   // first carry and LOW per low count. A flush frees HELD and an increment costs at most
-  // TAKEN + LOW, so the budget only grows in a cycle with nothing pending. The queue weighs 5 per
-  // bin holding two counts and 3 or 1 per bin holding one with 15 or 14 low counts, and a bin
-  // holding two counts is flushed within (LIMIT - queue) / 2 increments of its own. The bound of
-  // two counts needs the tight weights, while the wrap alone leaves room for a third count.
+  // TAKEN + LOW, so the budget only grows in a cycle with nothing pending or one that an AXI read
+  // takes. The queue weighs 5 per bin holding two counts and 3 or 1 per bin holding one with 15 or
+  // 14 low counts, and a bin holding two counts is flushed within (LIMIT - queue) / 2 increments of
+  // its own. The bound of two counts needs the tight weights, while the wrap alone leaves room for
+  // a third count.
 `ifdef TWO_COUNT_WEIGHTS
   localparam int HELD = 80;
   localparam int TAKEN = 27;
@@ -223,9 +212,12 @@ module histogram_carry (
   localparam int QUEUE = 66;
   localparam int LIMIT = 68;
 `endif
+  localparam int BIN_WEIGHT = 3 * HELD + 47 * TAKEN + 15 * LOW;
 
-  function automatic logic [5:0] taken_weight(input logic [1:0] count, input logic [3:0] low);
-    return (count == 2'd0) ? 6'd0 : {count - 2'd1, low};
+  function automatic logic [19:0] budget_weight(input logic [1:0] count, input logic [3:0] low);
+    logic [5:0] taken;
+    taken = (count == 2'd0) ? 6'd0 : {count - 2'd1, low};
+    return 20'(HELD * count) + 20'(TAKEN * taken) + 20'(LOW * low);
   endfunction
 
   function automatic logic [2:0] queue_weight(input logic [1:0] count, input logic [3:0] low);
@@ -239,440 +231,331 @@ module histogram_carry (
     return 3'd0;
   endfunction
 
+  // layers
+  // Each task asserts the lemmas of one layer and assumes those of the layers below it, which
+  // other tasks prove. Lemmas of higher layers are left out. Layer BINS + l holds the lemmas of
+  // level l of the sum tree. Only the next level and the layers above the root assume them, and
+  // the task of a level cuts the level below it from its drivers (cutpoint in the task script), so
+  // that its check adds two free nodes that only their lemmas constrain.
+  localparam int LINKS = 1;
+  localparam int BINS = 2;
+  localparam int ROOT_LEVEL = 6;
+  localparam int IDENTITY = 9;
+  localparam int SELECT = 10;
+  localparam int BUDGET_BOUND = 11;
+  localparam int QUEUE_BOUND = 12;
+  localparam int LIMITS = 13;
+  localparam int CHECK = `CHECK_LAYER;
+
+`define LEMMA(layer, property) \
+  begin \
+    if ((layer) < CHECK) begin \
+      assume (property); \
+    end else if ((layer) == CHECK) begin \
+      assert (property); \
+    end \
+  end
+
+`define TREE_LEMMA(level, property) \
+  begin \
+    if (BINS + (level) + 1 == CHECK || ((level) == ROOT_LEVEL && BINS + (level) < CHECK)) begin \
+      assume (property); \
+    end else if (BINS + (level) == CHECK) begin \
+      assert (property); \
+    end \
+  end
+
   // bins
-  // The sums of the next state are taken over the flop inputs, reset included, so that a flop
-  // holding such a sum matches the sum of the flops by structure.
   logic [63:0][1:0] pending;
   logic [63:0][3:0] low;
   logic [63:0][1:0] pending_input;
   logic [63:0][3:0] low_input;
-  logic [63:0]      carry;
   logic [63:0]      flush_grant;
   logic             flush_enable;
   logic [5:0]       flush_bin;
+  logic [1:0]       flush_pending;
   logic [1:0]       slot_valid;
   logic [1:0][5:0]  slot_bin;
+  logic [1:0][1:0]  slot_pending;
 
   assign pending = hist.histogram[0].pending;
   assign low = hist.histogram[0].low_count;
   assign pending_input = core_reset ? '0 : hist.histogram[0].pending_next;
   assign low_input = core_reset ? '0 : hist.histogram[0].low_next;
-  assign carry = hist.histogram[0].carry;
   assign flush_grant = hist.histogram[0].flush_grant;
   assign flush_enable = hist.histogram[0].flush_enable;
   assign flush_bin = hist.histogram[0].flush_bin;
+  assign flush_pending = pending[flush_bin];
   assign slot_valid = hist.record_valid;
   assign slot_bin[0] = hist.record_address[0][0];
   assign slot_bin[1] = hist.record_address[1][0];
+  assign slot_pending[0] = pending[slot_bin[0]];
+  assign slot_pending[1] = pending[slot_bin[1]];
 
-  // bin weights
-  // The taken and queue weights of every bin are also kept in flops, so that the sum of the flops
-  // at one edge and the sum of their inputs at the edge before match by structure.
-  logic [63:0][5:0] taken_held;
-  logic [63:0][2:0] queue_held;
+  // sum tree
+  // Level l has 64 / 2^l nodes, and node n sums bins n * 2^l to (n + 1) * 2^l - 1. Per node:
+  // budget and queue weights now and after the edge, what the cycle's increments add to the
+  // budget and the queue, what the flush takes from them, and the slack of each inequality.
+  // An inequality of a bin is carried up the tree as a slack term that equals the difference of
+  // its sides, and every level bounds its terms by constants. Z3 adds two such bounds at once,
+  // where adding two inequalities of 20-bit sums took it minutes a node. The slack of the root
+  // equals the difference of its sides by an identity of sums over the bins.
+  localparam int WIDE = 24;
 
-  for (genvar j = 0; j < 64; j++) begin : bin
-    logic [5:0] taken;
-    logic [2:0] queue;
+  typedef struct packed {
+    logic [WIDE-1:0] weight_now;
+    logic [WIDE-1:0] weight_next;
+    logic [WIDE-1:0] queue_now;
+    logic [WIDE-1:0] queue_next;
+    logic [WIDE-1:0] budget_cost;
+    logic [WIDE-1:0] budget_freed;
+    logic [WIDE-1:0] queue_gain;
+    logic [WIDE-1:0] queue_drop;
+    logic [WIDE-1:0] budget_slack;
+    logic [WIDE-1:0] queue_slack;
+    logic [WIDE-1:0] ratio_slack;
+  } sums_t;
 
-    always_ff @(posedge clk) begin
-      taken <= taken_weight(pending_input[j], low_input[j]);
-      queue <= queue_weight(pending_input[j], low_input[j]);
-    end
+  function automatic sums_t add_sums(input sums_t left, input sums_t right);
+    sums_t total;
+    total.weight_now = left.weight_now + right.weight_now;
+    total.weight_next = left.weight_next + right.weight_next;
+    total.queue_now = left.queue_now + right.queue_now;
+    total.queue_next = left.queue_next + right.queue_next;
+    total.budget_cost = left.budget_cost + right.budget_cost;
+    total.budget_freed = left.budget_freed + right.budget_freed;
+    total.queue_gain = left.queue_gain + right.queue_gain;
+    total.queue_drop = left.queue_drop + right.queue_drop;
+    total.budget_slack = left.budget_slack + right.budget_slack;
+    total.queue_slack = left.queue_slack + right.queue_slack;
+    total.ratio_slack = left.ratio_slack + right.ratio_slack;
+    return total;
+  endfunction
 
-    assign taken_held[j] = taken;
-    assign queue_held[j] = queue;
+  sums_t [63:0] sums0;
+  sums_t [31:0] sums1;
+  sums_t [15:0] sums2;
+  sums_t [7:0]  sums3;
+  sums_t [3:0]  sums4;
+  sums_t [1:0]  sums5;
+  sums_t [0:0]  sums6;
+
+  for (genvar j = 0; j < 64; j++) begin : leaf
+    logic [1:0] hits;
+    logic [1:0] taken;
+
+    assign hits = 2'(slot_valid[0] && slot_bin[0] == 6'(j)) + 2'(slot_valid[1] && slot_bin[1] == 6'(j));
+    assign taken = (pending[j] != 2'd0) ? hits : 2'(hits == 2'd2);
+    assign sums0[j].weight_now = WIDE'(budget_weight(pending[j], low[j]));
+    assign sums0[j].weight_next = WIDE'(budget_weight(pending_input[j], low_input[j]));
+    assign sums0[j].queue_now = WIDE'(queue_weight(pending[j], low[j]));
+    assign sums0[j].queue_next = WIDE'(queue_weight(pending_input[j], low_input[j]));
+    assign sums0[j].budget_cost = WIDE'(TAKEN * taken + LOW * hits);
+    assign sums0[j].budget_freed = (flush_grant[j] && pending[j] != 2'd0) ? WIDE'(HELD) : WIDE'(0);
+    assign sums0[j].queue_gain = (pending[j] <= 2'd1) ? WIDE'(2 * hits) : WIDE'(0);
+    assign sums0[j].queue_drop = (flush_grant[j] && pending[j] >= 2'd2) ? WIDE'(5) : WIDE'(0);
+    assign sums0[j].budget_slack = sums0[j].weight_now + sums0[j].budget_cost - sums0[j].weight_next - sums0[j].budget_freed;
+    assign sums0[j].queue_slack = sums0[j].queue_now + sums0[j].queue_gain - sums0[j].queue_next - sums0[j].queue_drop;
+    assign sums0[j].ratio_slack = WIDE'(3) * sums0[j].weight_now - WIDE'(QUEUE_RATIO) * sums0[j].queue_now;
   end
 
-  // group sums
-  // Every sum runs over eight bins, and each total over eight groups.
-  logic [7:0][4:0] count_now;
-  logic [7:0][4:0] count_next;
-  logic [7:0][8:0] taken_now;
-  logic [7:0][8:0] taken_next;
-  logic [7:0][6:0] low_now;
-  logic [7:0][6:0] low_next;
-  logic [7:0][5:0] queue_now;
-  logic [7:0][5:0] queue_next;
-  logic [7:0]      busy;
-  logic [7:0]      again;
-  logic [7:0][3:0] carries;
-  logic [7:0][1:0] increments;
-  logic [7:0][1:0] increments_busy;
-  logic [7:0][1:0] increments_quiet;
-  logic [7:0]      doubled;
-  logic [7:0]      flushed_busy;
-  logic [7:0]      flushed_again;
+`define LEVEL_SUM(parent, child, count) \
+  for (genvar n = 0; n < (count); n++) begin : parent``_node \
+    assign parent[n] = add_sums(child[2 * n], child[2 * n + 1]); \
+  end
 
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      count_now[g] = 5'd0;
-      count_next[g] = 5'd0;
-      taken_now[g] = 9'd0;
-      taken_next[g] = 9'd0;
-      low_now[g] = 7'd0;
-      low_next[g] = 7'd0;
-      queue_now[g] = 6'd0;
-      queue_next[g] = 6'd0;
-      busy[g] = 1'b0;
-      again[g] = 1'b0;
-      carries[g] = 4'd0;
-      increments[g] = 2'd0;
-      increments_busy[g] = 2'd0;
-      increments_quiet[g] = 2'd0;
-      doubled[g] = 1'b0;
-      flushed_busy[g] = 1'b0;
-      flushed_again[g] = 1'b0;
-      for (int m = 0; m < 8; m++) begin
-        count_now[g] = count_now[g] + 5'(pending[8*g + m]);
-        count_next[g] = count_next[g] + 5'(pending_input[8*g + m]);
-        taken_now[g] = taken_now[g] + 9'(taken_held[8*g + m]);
-        taken_next[g] = taken_next[g] + 9'(taken_weight(pending_input[8*g + m], low_input[8*g + m]));
-        low_now[g] = low_now[g] + 7'(low[8*g + m]);
-        low_next[g] = low_next[g] + 7'(low_input[8*g + m]);
-        queue_now[g] = queue_now[g] + 6'(queue_held[8*g + m]);
-        queue_next[g] = queue_next[g] + 6'(queue_weight(pending_input[8*g + m], low_input[8*g + m]));
-        busy[g] = busy[g] | (pending[8*g + m] != 2'd0);
-        again[g] = again[g] | (pending[8*g + m] >= 2'd2);
-        carries[g] = carries[g] + 4'(carry[8*g + m]);
-        for (int s = 0; s < 2; s++) begin
-          if (slot_valid[s] && slot_bin[s] == 6'(8*g + m)) begin
-            increments[g] = increments[g] + 2'd1;
-            if (pending[8*g + m] != 2'd0) begin
-              increments_busy[g] = increments_busy[g] + 2'd1;
-            end
-            if (pending[8*g + m] <= 2'd1) begin
-              increments_quiet[g] = increments_quiet[g] + 2'd1;
-            end
-          end
-        end
-        doubled[g] = doubled[g] | (slot_valid == 2'b11 && slot_bin[0] == 6'(8*g + m) && slot_bin[1] == 6'(8*g + m) && pending[8*g + m] == 2'd0);
-        flushed_busy[g] = flushed_busy[g] | (flush_grant[8*g + m] && pending[8*g + m] != 2'd0);
-        flushed_again[g] = flushed_again[g] | (flush_grant[8*g + m] && pending[8*g + m] >= 2'd2);
-      end
+  `LEVEL_SUM(sums1, sums0, 32)
+  `LEVEL_SUM(sums2, sums1, 16)
+  `LEVEL_SUM(sums3, sums2, 8)
+  `LEVEL_SUM(sums4, sums3, 4)
+  `LEVEL_SUM(sums5, sums4, 2)
+  `LEVEL_SUM(sums6, sums5, 1)
+
+  // Whether a node holds a bin with two counts, or two such bins. Node n of level l is flag
+  // 128 - 2^(7 - l) + n, so the 64 bins come first and the root is flag 126.
+  localparam int ROOT = 126;
+  logic [126:0] busy;
+  logic [126:0] again;
+  logic [126:0] again_twice;
+
+  function automatic int node(input int level, input int index);
+    return 128 - (128 >> level) + index;
+  endfunction
+
+  for (genvar j = 0; j < 64; j++) begin : leaf_flag
+    assign busy[j] = (pending[j] != 2'd0);
+    assign again[j] = (pending[j] >= 2'd2);
+    assign again_twice[j] = 1'b0;
+  end
+
+  for (genvar l = 1; l < 7; l++) begin : level_flag
+    for (genvar n = 0; n < (64 >> l); n++) begin : flag
+      localparam int AT = node(l, n);
+      localparam int LEFT = node(l - 1, 2 * n);
+      localparam int RIGHT = LEFT + 1;
+
+      assign busy[AT] = busy[LEFT] | busy[RIGHT];
+      assign again[AT] = again[LEFT] | again[RIGHT];
+      assign again_twice[AT] = again_twice[LEFT] | again_twice[RIGHT] | (again[LEFT] & again[RIGHT]);
     end
   end
 
-  // totals
-  logic [7:0]  count_now_total;
-  logic [7:0]  count_next_total;
-  logic [11:0] taken_now_total;
-  logic [11:0] taken_next_total;
-  logic [9:0]  low_now_total;
-  logic [9:0]  low_next_total;
-  logic [8:0]  queue_now_total;
-  logic [8:0]  queue_next_total;
-  logic [6:0]  carries_total;
-  logic [1:0]  increments_total;
-  logic [1:0]  increments_busy_total;
-  logic [1:0]  increments_quiet_total;
-  logic        doubled_total;
-  logic        flushed_busy_total;
-  logic        flushed_again_total;
-  logic        any_busy;
-  logic        any_again;
-  logic [19:0] budget_now_total;
-  logic [19:0] budget_next_total;
-
-  always_comb begin
-    count_now_total = 8'd0;
-    count_next_total = 8'd0;
-    taken_now_total = 12'd0;
-    taken_next_total = 12'd0;
-    low_now_total = 10'd0;
-    low_next_total = 10'd0;
-    queue_now_total = 9'd0;
-    queue_next_total = 9'd0;
-    carries_total = 7'd0;
-    for (int g = 0; g < 8; g++) begin
-      count_now_total = count_now_total + 8'(count_now[g]);
-      count_next_total = count_next_total + 8'(count_next[g]);
-      taken_now_total = taken_now_total + 12'(taken_now[g]);
-      taken_next_total = taken_next_total + 12'(taken_next[g]);
-      low_now_total = low_now_total + 10'(low_now[g]);
-      low_next_total = low_next_total + 10'(low_next[g]);
-      queue_now_total = queue_now_total + 9'(queue_now[g]);
-      queue_next_total = queue_next_total + 9'(queue_next[g]);
-      carries_total = carries_total + 7'(carries[g]);
-    end
-
-    increments_total = 2'd0;
-    increments_busy_total = 2'd0;
-    increments_quiet_total = 2'd0;
+  // The same costs over a node's range of bins, taken from the slots and the flush select. A slot
+  // costs LOW, and TAKEN more into a pending bin. Two slots into one idle bin cost TAKEN more.
+  function automatic logic [WIDE-1:0] cost_in(input int level, input int index);
+    logic [WIDE-1:0] cost;
+    cost = WIDE'(0);
     for (int s = 0; s < 2; s++) begin
-      if (slot_valid[s]) begin
-        increments_total = increments_total + 2'd1;
-        if (pending[slot_bin[s]] != 2'd0) begin
-          increments_busy_total = increments_busy_total + 2'd1;
-        end
-        if (pending[slot_bin[s]] <= 2'd1) begin
-          increments_quiet_total = increments_quiet_total + 2'd1;
-        end
+      if (slot_valid[s] && (slot_bin[s] >> level) == 6'(index)) begin
+        cost = cost + WIDE'(LOW) + ((slot_pending[s] != 2'd0) ? WIDE'(TAKEN) : WIDE'(0));
       end
     end
-    doubled_total = slot_valid == 2'b11 && slot_bin[0] == slot_bin[1] && pending[slot_bin[0]] == 2'd0;
-    flushed_busy_total = flush_enable && pending[flush_bin] != 2'd0;
-    flushed_again_total = flush_enable && pending[flush_bin] >= 2'd2;
-    any_busy = |busy;
-    any_again = |again;
-    budget_now_total = 20'(HELD * count_now_total + TAKEN * taken_now_total + LOW * low_now_total);
-    budget_next_total = 20'(HELD * count_next_total + TAKEN * taken_next_total + LOW * low_next_total);
+    if (slot_valid == 2'b11 && slot_bin[0] == slot_bin[1] && slot_pending[0] == 2'd0 && (slot_bin[0] >> level) == 6'(index)) begin
+      cost = cost + WIDE'(TAKEN);
+    end
+    return cost;
+  endfunction
+
+  function automatic logic [WIDE-1:0] gain_in(input int level, input int index);
+    logic [WIDE-1:0] gain;
+    gain = WIDE'(0);
+    for (int s = 0; s < 2; s++) begin
+      if (slot_valid[s] && (slot_bin[s] >> level) == 6'(index) && slot_pending[s] <= 2'd1) begin
+        gain = gain + WIDE'(2);
+      end
+    end
+    return gain;
+  endfunction
+
+  function automatic logic flush_in(input int level, input int index, input logic [1:0] least);
+    return flush_enable && (flush_bin >> level) == 6'(index) && flush_pending >= least;
+  endfunction
+
+  // tree lemmas of one node
+  localparam int FACTS = 14;
+
+  function automatic logic [FACTS-1:0] node_facts(input sums_t sums, input int level, input int index);
+    logic [FACTS-1:0] facts;
+    int at;
+    at = node(level, index);
+    facts[0] = sums.weight_now <= WIDE'(BIN_WEIGHT << level);
+    facts[1] = sums.weight_next <= WIDE'(BIN_WEIGHT << level);
+    facts[2] = sums.queue_now <= WIDE'(5 << level);
+    facts[3] = sums.queue_next <= WIDE'(5 << level);
+    facts[4] = sums.budget_slack <= WIDE'((BIN_WEIGHT + 2 * TAKEN + 2 * LOW) << level);
+    facts[5] = sums.queue_slack <= WIDE'(9 << level);
+    facts[6] = sums.budget_cost == cost_in(level, index);
+    facts[7] = sums.budget_freed == (flush_in(level, index, 2'd1) ? WIDE'(HELD) : WIDE'(0));
+    facts[8] = sums.queue_gain == gain_in(level, index);
+    facts[9] = sums.queue_drop == (flush_in(level, index, 2'd2) ? WIDE'(5) : WIDE'(0));
+    facts[10] = busy[at] || sums.weight_now <= WIDE'((15 * LOW) << level);
+    facts[11] = again[at] || sums.ratio_slack <= WIDE'((3 * BIN_WEIGHT) << level);
+    facts[12] = !again[at] || sums.queue_now >= WIDE'(5);
+    facts[13] = !again_twice[at] || sums.queue_now >= WIDE'(10);
+`ifdef FALSE_TREE
+    // Deliberately false, to see the proof fail: the budget never grows.
+    if (BINS + level == CHECK) begin
+      facts[4] = sums.weight_next <= sums.weight_now;
+    end
+`endif
+    return facts;
+  endfunction
+
+`define LEVEL_LEMMAS(sums, level) \
+  for (int n = 0; n < (64 >> (level)); n++) begin \
+    facts = node_facts(sums[n], level, n); \
+    for (int k = 0; k < FACTS; k++) begin \
+      `TREE_LEMMA(level, facts[k]) \
+    end \
+  end
+
+  always_comb begin
+    logic [FACTS-1:0] facts;
+    facts = '0;
+    if (started) begin
+      `LEVEL_LEMMAS(sums0, 0)
+      `LEVEL_LEMMAS(sums1, 1)
+      `LEVEL_LEMMAS(sums2, 2)
+      `LEVEL_LEMMAS(sums3, 3)
+      `LEVEL_LEMMAS(sums4, 4)
+      `LEVEL_LEMMAS(sums5, 5)
+      `LEVEL_LEMMAS(sums6, 6)
+    end
+  end
+
+  // root identities
+  // Each slack of the root equals the difference of its sides. Every term is a sum over the 64
+  // bins, so the check is an identity of sums that the task proves without a cut.
+  always_comb begin
+    if (started) begin
+      `LEMMA(IDENTITY, sums6[0].budget_slack
+                       == sums6[0].weight_now + sums6[0].budget_cost - sums6[0].weight_next - sums6[0].budget_freed);
+      `LEMMA(IDENTITY, sums6[0].queue_slack
+                       == sums6[0].queue_now + sums6[0].queue_gain - sums6[0].queue_next - sums6[0].queue_drop);
+      `LEMMA(IDENTITY, sums6[0].ratio_slack == WIDE'(3) * sums6[0].weight_now - WIDE'(QUEUE_RATIO) * sums6[0].queue_now);
+    end
   end
 
   // held totals
-  // The limits are checked on flops that hold the totals, so that their proof adds no sums.
-  logic [19:0] budget_held;
-  logic [8:0]  queue_held_total;
+  logic [WIDE-1:0] budget_held;
+  logic [WIDE-1:0] queue_held;
 
   always_ff @(posedge clk) begin
-    budget_held <= budget_next_total;
-    queue_held_total <= queue_next_total;
+    budget_held <= sums6[0].weight_next;
+    queue_held <= sums6[0].queue_next;
   end
-
-  // roles
-  // Each task proves one layer and assumes the layers below it, which other tasks prove.
-// A layer may also be proved in parts, one task for each lemma or group of lemmas (PARTS and
-// PART_A to PART_I), so that the solver meets fewer lemmas at once. In such a task a lemma of the
-// layer outside its part is left out, neither proved nor assumed, and lower layers stay assumed.
-`ifndef PARTS
-`define PART_A
-`define PART_B
-`define PART_C
-`define PART_D
-`define PART_E
-`define PART_F
-`define PART_G
-`define PART_H
-`define PART_I
-`endif
-`ifdef CHECK_GROUPS
-`ifdef PART_A
-`define GROUP_STEP_A(property) assert (property)
-`else
-`define GROUP_STEP_A(property)
-`endif
-`ifdef PART_B
-`define GROUP_STEP_B(property) assert (property)
-`else
-`define GROUP_STEP_B(property)
-`endif
-`ifdef PART_C
-`define GROUP_STEP_C(property) assert (property)
-`else
-`define GROUP_STEP_C(property)
-`endif
-`ifdef PART_D
-`define GROUP_STEP_D(property) assert (property)
-`else
-`define GROUP_STEP_D(property)
-`endif
-`ifdef PART_E
-`define GROUP_STEP_E(property) assert (property)
-`else
-`define GROUP_STEP_E(property)
-`endif
-`ifdef PART_F
-`define GROUP_STEP_F(property) assert (property)
-`else
-`define GROUP_STEP_F(property)
-`endif
-`ifdef PART_G
-`define GROUP_STEP_G(property) assert (property)
-`else
-`define GROUP_STEP_G(property)
-`endif
-`ifdef PART_H
-`define GROUP_STEP_H(property) assert (property)
-`else
-`define GROUP_STEP_H(property)
-`endif
-`ifdef PART_I
-`define GROUP_STEP_I(property) assert (property)
-`else
-`define GROUP_STEP_I(property)
-`endif
-`else
-`define GROUP_STEP_A(property) assume (property)
-`define GROUP_STEP_B(property) assume (property)
-`define GROUP_STEP_C(property) assume (property)
-`define GROUP_STEP_D(property) assume (property)
-`define GROUP_STEP_E(property) assume (property)
-`define GROUP_STEP_F(property) assume (property)
-`define GROUP_STEP_G(property) assume (property)
-`define GROUP_STEP_H(property) assume (property)
-`define GROUP_STEP_I(property) assume (property)
-`endif
-`ifdef CHECK_TOTALS
-`ifdef PART_A
-`define TOTAL_STEP_A(property) assert (property)
-`else
-`define TOTAL_STEP_A(property)
-`endif
-`ifdef PART_B
-`define TOTAL_STEP_B(property) assert (property)
-`else
-`define TOTAL_STEP_B(property)
-`endif
-`ifdef PART_C
-`define TOTAL_STEP_C(property) assert (property)
-`else
-`define TOTAL_STEP_C(property)
-`endif
-`ifdef PART_D
-`define TOTAL_STEP_D(property) assert (property)
-`else
-`define TOTAL_STEP_D(property)
-`endif
-`ifdef PART_E
-`define TOTAL_STEP_E(property) assert (property)
-`else
-`define TOTAL_STEP_E(property)
-`endif
-`ifdef PART_F
-`define TOTAL_STEP_F(property) assert (property)
-`else
-`define TOTAL_STEP_F(property)
-`endif
-`ifdef PART_G
-`define TOTAL_STEP_G(property) assert (property)
-`else
-`define TOTAL_STEP_G(property)
-`endif
-`ifdef PART_H
-`define TOTAL_STEP_H(property) assert (property)
-`else
-`define TOTAL_STEP_H(property)
-`endif
-`ifdef PART_I
-`define TOTAL_STEP_I(property) assert (property)
-`else
-`define TOTAL_STEP_I(property)
-`endif
-`else
-`define TOTAL_STEP_A(property) assume (property)
-`define TOTAL_STEP_B(property) assume (property)
-`define TOTAL_STEP_C(property) assume (property)
-`define TOTAL_STEP_D(property) assume (property)
-`define TOTAL_STEP_E(property) assume (property)
-`define TOTAL_STEP_F(property) assume (property)
-`define TOTAL_STEP_G(property) assume (property)
-`define TOTAL_STEP_H(property) assume (property)
-`define TOTAL_STEP_I(property) assume (property)
-`endif
-`ifdef CHECK_LINKS
-`define LINK assert
-`else
-`define LINK assume
-`endif
-
-// A part may also take the lemmas of one group of bins alone (GROUP_INDEX).
-`ifdef GROUP_INDEX
-  localparam int GROUP_FIRST = `GROUP_INDEX;
-  localparam int GROUP_LAST = `GROUP_INDEX;
-`else
-  localparam int GROUP_FIRST = 0;
-  localparam int GROUP_LAST = 7;
-`endif
-
-`ifndef CHECK_LINKS
-  // group steps
-  always_comb begin
-    if (started) begin
-      `GROUP_STEP_A(!flush_enable || pending[flush_bin] != 2'd0);
-      `GROUP_STEP_A(!flush_enable || !any_again || pending[flush_bin] >= 2'd2);
-      for (int g = GROUP_FIRST; g <= GROUP_LAST; g++) begin
-        `GROUP_STEP_A(6'(count_next[g]) + 6'(flushed_busy[g]) <= 6'(count_now[g]) + 6'(carries[g]));
-`ifdef FALSE_GROUP
-        // Deliberately false, to see the proof fail: the low counts never grow.
-        `GROUP_STEP_B(11'(low_next[g]) + 11'(16 * carries[g]) <= 11'(low_now[g]));
-`else
-        `GROUP_STEP_B(11'(low_next[g]) + 11'(16 * carries[g]) <= 11'(low_now[g]) + 11'(increments[g]));
-`endif
-        `GROUP_STEP_C(10'(taken_next[g]) <= 10'(taken_now[g]) + 10'(increments_busy[g]) + 10'(doubled[g]));
-        `GROUP_STEP_E(7'(queue_next[g]) + 7'(5 * flushed_again[g]) <= 7'(queue_now[g]) + 7'(2 * increments_quiet[g]));
-        `GROUP_STEP_A(busy[g] || (count_now[g] == 5'd0 && taken_now[g] == 9'd0));
-        `GROUP_STEP_D(low_now[g] <= 7'd120);
-        `GROUP_STEP_F(again[g] || 20'(QUEUE_RATIO * queue_now[g]) <= 20'(3 * (HELD * count_now[g] + TAKEN * taken_now[g] + LOW * low_now[g])));
-      end
-    end
-  end
-`endif
-
-`ifndef CHECK_GROUPS
-`ifndef CHECK_LINKS
-  // total steps
-  always_comb begin
-    if (started) begin
-      `TOTAL_STEP_A(9'(count_next_total) + 9'(flushed_busy_total) <= 9'(count_now_total) + 9'(carries_total));
-`ifdef FALSE_TOTAL
-      // Deliberately false, to see the proof fail: the low counts never grow.
-      `TOTAL_STEP_B(12'(low_next_total) + 12'(16 * carries_total) <= 12'(low_now_total));
-`else
-      `TOTAL_STEP_B(12'(low_next_total) + 12'(16 * carries_total) <= 12'(low_now_total) + 12'(increments_total));
-`endif
-      `TOTAL_STEP_C(13'(taken_next_total) <= 13'(taken_now_total) + 13'(increments_busy_total) + 13'(doubled_total));
-      `TOTAL_STEP_D(10'(queue_next_total) + 10'(5 * flushed_again_total) <= 10'(queue_now_total) + 10'(2 * increments_quiet_total));
-      `TOTAL_STEP_E(increments_busy_total + 2'(doubled_total) <= increments_total);
-      `TOTAL_STEP_F(budget_next_total + 20'(HELD * flushed_busy_total) <= budget_now_total + 20'(TAKEN * (increments_busy_total + doubled_total)) + 20'(LOW * increments_total));
-      `TOTAL_STEP_G(any_busy || budget_now_total <= 20'(64 * 15 * LOW));
-      `TOTAL_STEP_H(any_again || 24'(QUEUE_RATIO * queue_now_total) <= 24'(3 * budget_now_total));
-      for (int j = 0; j < 64; j++) begin
-        if (pending[j] >= 2'd2 && 10'(read_gap) + 10'(queue_now_total) <= 10'd8) begin
-          `TOTAL_STEP_I(flush_grant[j]);
-        end
-      end
-    end
-  end
-`endif
-`endif
 
   // links
   always_comb begin
+    `LEMMA(LINKS, read_gap <= 3'd4);
     if (started) begin
-      `LINK (budget_held == budget_now_total);
-      `LINK (queue_held_total == queue_now_total);
-      for (int j = 0; j < 64; j++) begin
 `ifdef FALSE_LINK
-        // Deliberately false, to see the proof fail: every weight is one more than its bin's.
-        `LINK (taken_held[j] == taken_weight(pending[j], low[j]) + 6'd1);
+      // Deliberately false, to see the proof fail: the held budget is one more than the bins'.
+      `LEMMA(LINKS, budget_held == sums6[0].weight_now + WIDE'(1));
 `else
-        `LINK (taken_held[j] == taken_weight(pending[j], low[j]));
+      `LEMMA(LINKS, budget_held == sums6[0].weight_now);
 `endif
-        `LINK (queue_held[j] == queue_weight(pending[j], low[j]));
+      `LEMMA(LINKS, queue_held == sums6[0].queue_now);
+    end
+  end
+
+  // flush select
+  always_comb begin
+    if (started) begin
+      `LEMMA(SELECT, sums6[0].weight_next + sums6[0].budget_freed <= sums6[0].weight_now + sums6[0].budget_cost);
+      `LEMMA(SELECT, sums6[0].queue_next + sums6[0].queue_drop <= sums6[0].queue_now + sums6[0].queue_gain);
+      `LEMMA(SELECT, again[ROOT] || WIDE'(QUEUE_RATIO) * sums6[0].queue_now <= WIDE'(3) * sums6[0].weight_now);
+      `LEMMA(SELECT, busy[ROOT] == (|hist.histogram[0].pending_any));
+      `LEMMA(SELECT, again[ROOT] == (|hist.histogram[0].pending_again));
+`ifdef FALSE_SELECT
+      // Deliberately false, to see the proof fail: every flush takes a bin holding two counts.
+      `LEMMA(SELECT, !flush_enable || flush_pending >= 2'd2);
+`else
+      `LEMMA(SELECT, !flush_enable || flush_pending != 2'd0);
+      `LEMMA(SELECT, !flush_enable || !again[ROOT] || flush_pending >= 2'd2);
+`endif
+      for (int j = 0; j < 64; j++) begin
+        `LEMMA(SELECT, !(pending[j] >= 2'd2 && WIDE'(read_gap) + sums6[0].queue_now <= WIDE'(8)) || flush_grant[j]);
       end
     end
   end
 
-`ifndef CHECK_GROUPS
-`ifndef CHECK_TOTALS
-`ifndef CHECK_LINKS
   // budget, queue and per-bin limits
-  logic [19:0] budget;
-  logic [9:0]  queue;
-
-  assign budget = budget_held + 20'(GAP * read_gap);
-  assign queue = 10'(read_gap) + 10'(queue_held_total);
-
   always_comb begin
-    assert (read_gap <= 3'd4);
     if (started) begin
 `ifdef FALSE_BUDGET
       // Deliberately false, to see the proof fail: a budget cut to eight.
-      assert (budget <= 20'd8);
+      `LEMMA(BUDGET_BOUND, budget_held + WIDE'(GAP * read_gap) <= WIDE'(8));
 `else
-      assert (budget <= 20'(BUDGET));
+      `LEMMA(BUDGET_BOUND, budget_held + WIDE'(GAP * read_gap) <= WIDE'(BUDGET));
 `endif
-      assert (queue <= 10'(QUEUE));
+      `LEMMA(QUEUE_BOUND, queue_held + WIDE'(read_gap) <= WIDE'(QUEUE));
       for (int j = 0; j < 64; j++) begin
-        if (pending[j] >= 2'd2) begin
-          assert (10'(2 * low[j]) + 10'(32 * (pending[j] - 2'd2)) + queue <= 10'(LIMIT));
-        end
+        `LEMMA(LIMITS, pending[j] < 2'd2
+                       || WIDE'(2 * low[j]) + WIDE'(32 * (pending[j] - 2'd2)) + queue_held + WIDE'(read_gap) <= WIDE'(LIMIT));
       end
     end
   end
-`endif
-`endif
-`endif
 `endif
 
 endmodule

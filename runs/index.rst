@@ -244,3 +244,12 @@ folder, one file per run.
      - 
      - 
      - 
+   * - M7
+     - pending-carry proof in a tree of sums, all 29 histogram tasks proved, make formal passes
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -55,8 +55,8 @@ same, byte for byte, as F10's.
 ## What is closed and what is open
 
 **Status: release 1.0 is commit `2d37df7` (run F10): SIGNOFF PASS in `make signoff` from an
-empty build folder and in the release run, with every own check passing. One own item stays
-open (the histogram proof, below).**
+empty build folder and in the release run, with every own check passing. Since run M7 the
+histogram proof passes as well, with the RTL unchanged, and `signoff/pending` is empty.**
 
 Closed:
 
@@ -74,17 +74,19 @@ Closed:
   now removes the wires before the router starts (runs F6, F8 and F10).
 - Surviving mutants of the second draw: 102 is caught by the new `high_word` bench run, and 28
   and 101 are proved invisible at the ports by `make formal` (run M5).
+- The two-bit pending-carry count of a histogram bin is proved never to wrap, and never to hold
+  more than two carries, with both record slots closing in every cycle (run M7, `make formal`:
+  29 histogram proof tasks pass and every deliberately false twin fails). Row
+  `formal_histogram` of `signoff/pending` is removed.
 - Hand-off views are built by `make views` from the final database, and the integration notes
   carry the figures of run F10.
 
 Open:
 
-- Row `formal_histogram` of `signoff/pending`: the SymbiYosys proof that the two-bit
-  pending-carry count of a histogram bin never wraps is still undecided. Run M6 cut it into
-  layers whose checks add at most eight terms: 24 of its 39 tasks passed and 15 got no verdict
-  in 39 to 64 minutes on Z3, the top proof among them, so `make formal` fails. The bound rests
-  on the counting argument of the specification (section Histograms) and on the RTL assertion
-  checked in every bench run, and mutant 0 of the second draw survives (runs M5 and M6).
+- Mutant 0 of the second draw survives. It turns the flush order of the pending carries into
+  plain lowest-first, which shows only when a count wraps, and a cycle model wrapped it only
+  with two closes a cycle for about 90 cycles, which the ports do not give (run M5). The proof
+  of run M7 covers the design's order, not the mutant's.
 - The ECO round routes the whole design again. Routing only the touched nets was tried (run
   F6): the detailed router reroutes every regular net of a database that another session
   routed, and with the other nets held as special nets it routed new wires over theirs (206
@@ -123,14 +125,16 @@ in the background.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks (floorplan and scan targets, four-state
-reset check and scan shift simulation on the final netlist, SLVT share, GDS layer audit), and
+reset check and scan shift simulation on the final netlist, SLVT share, GDS layer audit, and
+`make formal`), and
 fails on anything short of SIGNOFF PASS. `make signoff RECORD=--record` also renews
 `runs/signoff.csv`. The stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`,
 `route`, `eco`, `finish`, `gds` and `views`, each with its database under `build/flow/`; a
 stage is redone when the content of its inputs changes. `THREADS` (default 8) pins the thread
 count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
 a link to a scratch folder before the first run if the checkout is small. `make formal` runs
-the SymbiYosys proofs of the histogram and collector properties. After `make signoff`,
+the SymbiYosys proofs of the histogram and collector properties and their false twins, 14 minutes
+with `-j 6` (run M7). After `make signoff`,
 `make paths` writes the worst path of each class and the worst slack of each port group at SS
 and FF on the sign-off run's parasitics and constraints (`build/signoff/flow/paths_*.txt`).
 
