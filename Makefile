@@ -190,26 +190,28 @@ verify_gds: $(GDS)
 	$(PYTHON_EXE) scripts/gds_layer_audit.py $(GDS)
 
 # proofs on SymbiYosys: the lane and collector handshakes, then the histogram
-# pending-carry count in layers, each task assuming only the layers below it
-# and the read spacing that task spacing proves. Tasks bound_* repeat the
-# layers with the tight weights of the two-carry bound. sby exits non-zero on
-# a failed, undecided or timed-out task, and that fails the target. Each
-# deliberately false twin must fail with a counterexample (sby status 2).
-# The tasks are independent, so make -j runs them side by side.
+# pending-carry count of each histogram in layers, each task assuming only the
+# layers below it and the read spacing that a task of its own proves. Tasks
+# bound_* repeat the layers with the tight weights of the two-carry bound.
+# formal/histogram_tasks.py writes the histogram tasks' file. sby exits
+# non-zero on a failed, undecided or timed-out task, and that fails the
+# target. Each deliberately false twin must fail with a counterexample (sby
+# status 2). The tasks are independent, so make -j runs them side by side.
 FORMAL_DIR ?= build/formal
+HISTOGRAM_SBY := $(FORMAL_DIR)/histogram_carry.sby
 LANE_TASKS := wait_count state_capture
-HISTOGRAM_LAYERS := links bins level1 level2 level3 level4 level5 level6 identity select budget queue limits
-HISTOGRAM_TASKS := spacing $(HISTOGRAM_LAYERS) prove $(addprefix bound_,$(HISTOGRAM_LAYERS)) bound
-FALSE_TASKS := false_ring false_links false_bins false_tree false_select false_prove false_bound
-sby_file = $(if $(filter $(1),$(LANE_TASKS) false_ring),lane_collector.sby,histogram_carry.sby)
+HISTOGRAM_TASKS := $(shell python3 formal/histogram_tasks.py --list proofs)
+FALSE_TASKS := false_ring $(shell python3 formal/histogram_tasks.py --list false)
+sby_file = $(if $(filter $(1),$(LANE_TASKS) false_ring),lane_collector.sby,$(CURDIR)/$(HISTOGRAM_SBY))
 formal: $(addprefix formal-proof-,$(LANE_TASKS) $(HISTOGRAM_TASKS)) $(addprefix formal-false-,$(FALSE_TASKS))
-formal-proof-%:
-	@mkdir -p $(FORMAL_DIR)
+$(HISTOGRAM_SBY): FORCE
+	@mkdir -p $(@D)
+	python3 formal/histogram_tasks.py > $@
+formal-proof-%: $(HISTOGRAM_SBY)
 	@cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/$* $(call sby_file,$*) $* > $(CURDIR)/$(FORMAL_DIR)/$*.log 2>&1; \
 	  status=$$?; grep -h 'DONE\|Elapsed clock' $(CURDIR)/$(FORMAL_DIR)/$*.log | sed 's/^SBY [0-9:]* //'; \
 	  [ $$status -eq 0 ] || { echo "$*: sby status $$status, a proof was expected"; exit 1; }
-formal-false-%:
-	@mkdir -p $(FORMAL_DIR)
+formal-false-%: $(HISTOGRAM_SBY)
 	@cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/$* $(call sby_file,$*) $* > $(CURDIR)/$(FORMAL_DIR)/$*.log 2>&1; \
 	  status=$$?; grep -h 'DONE\|failed assertion' $(CURDIR)/$(FORMAL_DIR)/$*.log | sed 's/^SBY [0-9:]* //'; \
 	  [ $$status -eq 2 ] || { echo "$*: sby status $$status, a counterexample was expected"; exit 1; }

@@ -40,7 +40,9 @@ named by their ``+test`` name.
      - Serious
      - Low four bits of every counter in flops, the macro updated only on a
        carry, AXI reads ahead of carries.
-     - ``workload`` with all 192 counters read over AXI during the run
+     - ``workload`` with all 192 counters read over AXI during the run, and
+       ``make formal`` (run M7): the pending-carry count of a bin never wraps
+       and never exceeds two
    * - R4
      - Latency counted from lane issue: a closing packet on an idle bank is
        written nine cycles after its acceptance.

@@ -781,8 +781,9 @@ replay a counterexample.
        or sends the state beat only after a state capture since the last core
        reset, not counting the cycle right after a reset cycle.
    * - ``spacing``
-     - On ``bseg_hist`` and the register block, two macro reads of histogram
-       0 are at least five cycles apart, also across a one-cycle AXI reset.
+     - On ``bseg_hist`` and the register block, two macro reads of one
+       histogram are at least five cycles apart, also across a one-cycle AXI
+       reset.
    * - ``links``
      - A flop loaded with the sum of the bins' next budget weights equals the
        sum of their budget weights in the following cycle, and the same for
@@ -830,13 +831,15 @@ that those nodes are free values that only their proved bounds constrain.
 Over-approximating them this way can only make a check harder to pass. Task
 ``identity`` then shows, on the uncut tree, that each slack of the root equals
 the difference of its sides, which Z3 settles by rewriting the sums. The tasks
-above the root cut the root in the same way. The histogram tasks keep the
-assertions of histogram 0 and drop those of the other two, which are copies of
-the same logic with inputs of the same kind.
+above the root cut the root in the same way. Every histogram has its own
+tasks (suffixes ``_h0`` to ``_h2``), each keeping the assertions of its
+histogram and dropping those of the other two. ``formal/histogram_tasks.py``
+writes the task file.
 
 Tasks ``false_ring``, ``false_links``, ``false_bins``, ``false_tree``,
 ``false_select``, ``false_prove`` and ``false_bound`` hold deliberately false
-properties on the same benches, and ``make formal`` requires each to fail with
-a counterexample. The proof tasks have a three-hour limit, and a task that ends
-undecided fails the target like a failed proof. In run M7 every proof task
-passed and every false twin failed, in 13 min 41 s with six jobs.
+properties on the same benches (the histogram ones on histogram 0), and ``make
+formal`` requires each to fail with a counterexample. The proof tasks have a
+three-hour limit, and a task that ends undecided fails the target like a
+failed proof. In run M8 all 89 proof tasks passed and every false twin
+failed, in 27 minutes with six jobs.

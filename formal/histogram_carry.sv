@@ -1,4 +1,10 @@
 // Carry-count proof bench of bseg_hist, driven from free AXI4-Lite and close inputs
+
+// histogram under proof, 0 to 2
+`ifndef HISTOGRAM
+`define HISTOGRAM 0
+`endif
+
 module histogram_carry (
   input logic              clk,
   input logic              core_reset,
@@ -125,9 +131,7 @@ module histogram_carry (
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       if (started) begin
-        assert (hist.histogram[0].pending[i] != 2'd3);
-        assert (hist.histogram[1].pending[i] != 2'd3);
-        assert (hist.histogram[2].pending[i] != 2'd3);
+        assert (hist.histogram[`HISTOGRAM].pending[i] != 2'd3);
       end
     end
   end
@@ -138,7 +142,7 @@ module histogram_carry (
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       if (started) begin
-        assert (hist.histogram[0].pending[i] == 2'd0);
+        assert (hist.histogram[`HISTOGRAM].pending[i] == 2'd0);
       end
     end
   end
@@ -152,13 +156,13 @@ module histogram_carry (
 `endif
 
 `ifdef READ_GAP
-  // read spacing of histogram 0
+  // read spacing of the histogram under proof
   // The register block on this clock puts at least five cycles between two macro reads of one
   // histogram, also across a one-cycle AXI reset. The count saturates there.
   logic       axi_read;
   logic [2:0] read_gap = 3'd4;
 
-  assign axi_read = hist.histogram[0].axi_read;
+  assign axi_read = hist.histogram[`HISTOGRAM].axi_read;
 
   always_ff @(posedge clk) begin
     if (axi_read) begin
@@ -278,17 +282,17 @@ module histogram_carry (
   logic [1:0][5:0]  slot_bin;
   logic [1:0][1:0]  slot_pending;
 
-  assign pending = hist.histogram[0].pending;
-  assign low = hist.histogram[0].low_count;
-  assign pending_input = core_reset ? '0 : hist.histogram[0].pending_next;
-  assign low_input = core_reset ? '0 : hist.histogram[0].low_next;
-  assign flush_grant = hist.histogram[0].flush_grant;
-  assign flush_enable = hist.histogram[0].flush_enable;
-  assign flush_bin = hist.histogram[0].flush_bin;
+  assign pending = hist.histogram[`HISTOGRAM].pending;
+  assign low = hist.histogram[`HISTOGRAM].low_count;
+  assign pending_input = core_reset ? '0 : hist.histogram[`HISTOGRAM].pending_next;
+  assign low_input = core_reset ? '0 : hist.histogram[`HISTOGRAM].low_next;
+  assign flush_grant = hist.histogram[`HISTOGRAM].flush_grant;
+  assign flush_enable = hist.histogram[`HISTOGRAM].flush_enable;
+  assign flush_bin = hist.histogram[`HISTOGRAM].flush_bin;
   assign flush_pending = pending[flush_bin];
   assign slot_valid = hist.record_valid;
-  assign slot_bin[0] = hist.record_address[0][0];
-  assign slot_bin[1] = hist.record_address[1][0];
+  assign slot_bin[0] = hist.record_address[0][`HISTOGRAM];
+  assign slot_bin[1] = hist.record_address[1][`HISTOGRAM];
   assign slot_pending[0] = pending[slot_bin[0]];
   assign slot_pending[1] = pending[slot_bin[1]];
 
@@ -525,8 +529,8 @@ module histogram_carry (
       `LEMMA(SELECT, sums6[0].weight_next + sums6[0].budget_freed <= sums6[0].weight_now + sums6[0].budget_cost);
       `LEMMA(SELECT, sums6[0].queue_next + sums6[0].queue_drop <= sums6[0].queue_now + sums6[0].queue_gain);
       `LEMMA(SELECT, again[ROOT] || WIDE'(QUEUE_RATIO) * sums6[0].queue_now <= WIDE'(3) * sums6[0].weight_now);
-      `LEMMA(SELECT, busy[ROOT] == (|hist.histogram[0].pending_any));
-      `LEMMA(SELECT, again[ROOT] == (|hist.histogram[0].pending_again));
+      `LEMMA(SELECT, busy[ROOT] == (|hist.histogram[`HISTOGRAM].pending_any));
+      `LEMMA(SELECT, again[ROOT] == (|hist.histogram[`HISTOGRAM].pending_again));
 `ifdef FALSE_SELECT
       // Deliberately false, to see the proof fail: every flush takes a bin holding two counts.
       `LEMMA(SELECT, !flush_enable || flush_pending >= 2'd2);

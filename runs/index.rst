@@ -253,3 +253,12 @@ folder, one file per run.
      - 
      - 
      - 
+   * - M8
+     - pending-carry proof for all three histograms, 87 histogram tasks proved, make formal passes
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

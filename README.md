@@ -74,10 +74,10 @@ Closed:
   now removes the wires before the router starts (runs F6, F8 and F10).
 - Surviving mutants of the second draw: 102 is caught by the new `high_word` bench run, and 28
   and 101 are proved invisible at the ports by `make formal` (run M5).
-- The two-bit pending-carry count of a histogram bin is proved never to wrap, and never to hold
-  more than two carries, with both record slots closing in every cycle (run M7, `make formal`:
-  29 histogram proof tasks pass and every deliberately false twin fails). Row
-  `formal_histogram` of `signoff/pending` is removed.
+- The two-bit pending-carry count of every histogram bin is proved never to wrap, and never to
+  hold more than two carries, with both record slots closing in every cycle (runs M7 and M8,
+  `make formal`: 29 proof tasks for each of the three histograms pass and every deliberately
+  false twin fails). Row `formal_histogram` of `signoff/pending` is removed.
 - Hand-off views are built by `make views` from the final database, and the integration notes
   carry the figures of run F10.
 
@@ -86,7 +86,7 @@ Open:
 - Mutant 0 of the second draw survives. It turns the flush order of the pending carries into
   plain lowest-first, which shows only when a count wraps, and a cycle model wrapped it only
   with two closes a cycle for about 90 cycles, which the ports do not give (run M5). The proof
-  of run M7 covers the design's order, not the mutant's.
+  of runs M7 and M8 covers the design's order, not the mutant's.
 - The ECO round routes the whole design again. Routing only the touched nets was tried (run
   F6): the detailed router reroutes every regular net of a database that another session
   routed, and with the other nets held as special nets it routed new wires over theirs (206
@@ -120,8 +120,9 @@ Test command (what CI runs):
 This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants` and the
 four-state reset check with its self-test, beside the flow from synthesis through placement
 with the floorplan and scan target check, then `signoff run --early` on the placed database.
-It took 16 minutes 32 seconds here through `.ci/run` with an empty `HOME` and `THREADS=4` at commit `6337808`, beside a proof job
-in the background.
+It took 22 minutes 10 seconds here through `.ci/run` with an empty `HOME` and `THREADS=4` at
+commit `c057760`, beside a full `make signoff` on eight threads and the proofs on six (16 minutes
+32 seconds at `6337808` beside one proof job).
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks (floorplan and scan targets, four-state
@@ -133,8 +134,8 @@ fails on anything short of SIGNOFF PASS. `make signoff RECORD=--record` also ren
 stage is redone when the content of its inputs changes. `THREADS` (default 8) pins the thread
 count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
 a link to a scratch folder before the first run if the checkout is small. `make formal` runs
-the SymbiYosys proofs of the histogram and collector properties and their false twins, 14 minutes
-with `-j 6` (run M7). After `make signoff`,
+the SymbiYosys proofs of the histogram and collector properties and their false twins, 27
+minutes with `-j 6` (run M8). After `make signoff`,
 `make paths` writes the worst path of each class and the worst slack of each port group at SS
 and FF on the sign-off run's parasitics and constraints (`build/signoff/flow/paths_*.txt`).
 
