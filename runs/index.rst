@@ -262,3 +262,12 @@ folder, one file per run.
      - 
      - 
      - 
+   * - F11
+     - make signoff from an empty folder with make formal among the own checks, then the release bars, SIGNOFF PASS, own checks pass
+     - 16
+     - +16.5
+     - 0
+     - +6.2 (FF)
+     - 0 in the ECO's global route
+     - 0
+     - 7,700 (49,749 placed cells)

@@ -21,12 +21,15 @@ and the M6 and M7 straps.
 Figures come from run F10 (record `runs/f10_release.rst`), the release run of release 1.0 at
 commit `2d37df7`: `make signoff THREADS=8 RECORD=--record` in a fresh clone with an empty
 build folder, then `signoff run signoff/bseg.toml --release`, both passing (QUEUE_DEPTH 16).
+Run F11 (record `runs/f11_clean_run.rst`) repeated both at commit `1b1094c`, with `make formal`
+among the own checks, and rebuilt the same routed, ECO and final databases byte for byte, so
+every figure below holds for it too.
 Timing rests on the abstract SRAM models, so slack into and out of the macros is an estimate,
 and so is the macro power.
 
-| target | required | measured (run F10, commit `2d37df7`) |
+| target | required | measured (run F10 at `2d37df7`, the same in F11 at `1b1094c`) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (27 groups passed) and in the release run (28 passed) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (27 groups passed) and in the release run (28 passed), in F10 and again in F11 |
 | core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +16.5 ps (`func`), +5,510.9 ps (`shift`, 10 ns) |
 | hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.2 ps at FF, +13.6 ps at TT, +18.7 ps at SS |
 | clock skew, port skew, clock slew | sign-off bars | 72.3 ps at the registers, 27.6 ps at the port registers, 39.5 ps |
@@ -41,11 +44,12 @@ and so is the macro power.
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 |
 | static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 83.9 mW at TT) |
 | grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% |
-| routing | no router, antenna or DRC violation beyond a stock block's | 0 router; 0 DRC beyond stock in the deck's windows (three draws of 104 of 520); the kit states no antenna rules |
+| routing | no router, antenna or DRC violation beyond a stock block's | 0 router; 0 DRC beyond stock in the deck's windows (seven draws of 104 of 520); the kit states no antenna rules |
 | LVS (metal traced to cell pins) | no open or short | 0 opens, 0 shorts |
 | layers | M1 to M7 only, no shapes on M8, M9 or their vias | GDS layer audit: none |
 | scan | 8 chains, balanced within a domain | 5 x 1,383 and 2 x 1,382 flops on `core_clk`, 401 on `axi_clk`; shift simulation passes on all 8 |
 | four-state reset check on the final netlist | no control output unknown | passes: 4,040 checks over 408 cycles |
+| histogram pending-carry count | never wraps | proved for all 192 bins, and never more than two carries (`make formal`, runs M8 and F11) |
 
 The SDC sets no clock-path slew limit, so the own clock-slew check does not apply; the sign-off
 electrical group holds every pin, clock pins included, to the Liberty limit. The worst paths of
@@ -54,12 +58,16 @@ same, byte for byte, as F10's.
 
 ## What is closed and what is open
 
-**Status: release 1.0 is commit `2d37df7` (run F10): SIGNOFF PASS in `make signoff` from an
-empty build folder and in the release run, with every own check passing. Since run M7 the
-histogram proof passes as well, with the RTL unchanged, and `signoff/pending` is empty.**
+**Status: signed off. Release 1.0 is commit `2d37df7` (run F10). Run F11 at commit `1b1094c`,
+with the same RTL, constraints and flow scripts, gave SIGNOFF PASS in `make signoff` from an empty
+build folder and in the release run, with every own check passing, the histogram proofs
+included, and `signoff/pending` is empty.**
 
 Closed:
 
+- Run F11 built every stage again from an empty build folder in a fresh clone at commit
+  `1b1094c` and gave SIGNOFF PASS, and every own check passed, `make formal` among them (89
+  proof tasks passed and the 7 deliberately false twins failed). Its databases equal F10's.
 - Run F10 built every stage from an empty build folder in a fresh clone and gave SIGNOFF PASS
   in both modes (`func` and `shift`) at SS, TT and FF, the die-area goal of the outline
   included. The project's own checks passed on its final database: floorplan and scan targets,
@@ -92,8 +100,8 @@ Open:
   routed, and with the other nets held as special nets it routed new wires over theirs (206
   shorts in run F7's LVS). That is written in `flow/eco.tcl`.
 - The sign-off DRC deck runs on a draw of 104 of the die's 520 windows in every run. On the
-  release database the default draw and two more (seeds 2 and 3) passed; their overlap was not
-  measured, so the whole die has not been shown clean (record of run F10).
+  release database the default draw and six more (seeds 2 to 7) passed; their overlap was not
+  measured, so the whole die has not been shown clean (records of runs F10 and F11).
 - The flow's trimmed extraction rules give 4.6% more wire capacitance than the kit's file on
   the same layout, although every table in them is the kit's (specification, Seven-metal
   stack). The flow's own timing and the hand-off SPEF are therefore a little pessimistic for
