@@ -17,8 +17,8 @@ The RTL, constraints and flow are those of release 1.0.
 
 ``make signoff`` took 2 h 46 min (9,946 s) on 8 threads and passed, against
 1 h 36 min in F10. The own checks at its end took about 30 minutes, most of it
-``make formal``, and the machine was shared for the first two hours. It shared the machine with a CI job and four more DRC draws on the
-F10 database (below).
+``make formal``. For its first two hours the machine also ran a CI job and
+four more DRC draws on the F10 database (below).
 
 Runs repeat exactly at a pinned thread count. The routed, ECO and final
 databases are the same, byte for byte, as F10's (SHA-256 ``0bbae2d8...``,
