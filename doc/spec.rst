@@ -665,20 +665,31 @@ removed layer, if the rules hold a table above M7, or if the layer map still
 holds M8, M9, V7, V8 or V9. The routing range of M2 to M7 is a flow setting
 and not part of the trim, and the GDS layer audit checks the result.
 
-The extraction tables are copied unchanged, but OpenRCX finds 4.6% more wire
+The extraction tables are copied unchanged, and OpenRCX finds 4.6% more wire
 capacitance with the trimmed rules than with the kit's own file on the same
-layout (62.6 against 59.9 pF on the final database of run F3). Sign-off
-extracts with the kit's file, so the flow's timing is the more pessimistic.
-With the flow's parasitics the worst setup slack at SS is +10.6 ps, against
-+21.9 ps in sign-off. The difference is in how the extractor reads the
-trimmed file, not in its values. Every table of the trimmed file equals the
-kit's table of the same name, and only the layer count (7 for 10) and the
-empty ``UNDER`` and ``DIAGUNDER`` tables of M7 differ. On the final database
-of run F8 the flow's own extraction session gives 59.86 pF with the kit's file,
-equal to sign-off's 59.9 pF, and 62.6 pF with the trimmed file, with the
-increase spread over most nets (median 4.5%). A copy of the trimmed file
-with the layer count set back to 10 stops the extractor with a segmentation
-fault, and we have not gone further.
+layout. The trimmed file is the one that is read correctly. OpenRCX keeps the
+tables of a wire between a lower and an upper layer (``Metal m OVER i UNDER
+k``) in one list per metal, at a position computed from the layer count of the
+rules file, and it looks them up with the smaller of that count and the
+database's seven routing layers. With the trimmed file both counts are seven,
+so every lookup finds the table of its own name. The kit's file lays the list
+out for ten layers, so on M3 to M6 every such context whose lower layer is M2
+or above reads another table. The largest share is on M3. A wire on M3 over
+M2 with M6 as the nearest layer above reads the kit's empty ``Metal 3 OVER 1
+UNDER 10`` table, and one between M2 and M4 reads ``Metal 3 OVER 1 UNDER 8``.
+Wires over M1, the single-neighbour tables and M7 are not affected.
+
+Run X1 showed this on the release's final database. The kit's file with its
+20 affected tables moved to the positions that a seven-layer lookup reads
+gives a SPEF identical to the trimmed file's (62.59 pF, against 59.86 pF for
+the kit's file as it stands). Of the 2.73 pF, 2.38 pF is on M3 (2.05 pF from
+the empty table alone), and M4, M5 and M6 add 0.17, 0.16 and 0.02 pF.
+Emptying M7's tables against upper layers in the kit's file changes nothing.
+Sign-off extracts with the kit's file, so its wire capacitance is 4.4% low and
+its setup slack optimistic. In the flow's own timing of that database the
+worst setup slack is +10.5 ps with the trimmed rules and +16.5 ps with the
+kit's file, which is sign-off's figure of run F8. The script is not at fault,
+and the flow's timing and the hand-off SPEF rest on the correct parasitics.
 
 Power grid
 ----------

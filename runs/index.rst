@@ -271,3 +271,12 @@ folder, one file per run.
      - 0 in the ECO's global route
      - 0
      - 7,700 (49,749 placed cells)
+   * - X1
+     - extraction with both rules files on release 1.0's final database, flow's own timing
+     - 16
+     - +10.5 (trimmed rules), +16.5 (kit's file)
+     - 0
+     - +8.6 (trimmed rules), +8.5 (kit's file)
+     - 
+     - 
+     - 
