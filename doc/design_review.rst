@@ -186,3 +186,108 @@ named by their ``+test`` name.
      - Serious
      - A gap of 2^20 ns or more closes the burst.
      - ``edges``
+
+Size-histogram ECO (release 1.1)
+--------------------------------
+
+The ECO moves the size histogram to offset 10 and adds a REVISION field to
+CONFIG, on release 1.0's routed database. It was reviewed by working the bin
+edges, the CONFIG read after a reset and during traffic, the timing of the
+changed cones and the other users of the size bins through the patched RTL.
+Timing figures come from release 1.0's sign-off timing (run F10). E1 and E2
+need changes beyond the RTL patch, and the ECO's bench patch is the fix of E2.
+The other rows were worked and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The interface specification still gives offset 6 and says that CONFIG
+       bits above 7:0 read 0. A 9,000-byte burst of class 0 is expected in
+       bin 7 at 0x838, but the ECO counts it in bin 3 at 0x818, and CONFIG
+       reads 0x0000_0110 where 0x0000_0010 is specified.
+     - Serious
+     - The Histograms section now gives offset 10 (bin 0 from 0 to 2,047
+       bytes, bin 7 from 131,072) and the Registers section the REVISION
+       field in bits 15:8. Both say that REVISION 0 means the offset-6 bins
+       of release 1.0, so that software can tell the counters of the two
+       releases apart.
+     - ``size_bins`` (9,000 bytes, CONFIG value)
+   * - E2
+     - Release 1.0's testbench fails on the patched RTL. CONFIG reads
+       0x0000_0110 where it expects 16 and a value from 8 to 16, and in
+       ``edges`` the size counter at 0x800 reads 3 where the model, still at
+       offset 6, allows 1.
+     - Serious
+     - The ECO's bench patch moves the model to offset 10, checks CONFIG as
+       REVISION 1 above ``QUEUE_DEPTH``, puts every size edge from 2,047 to
+       131,072 into ``edges`` and adds ``size_bins``. With it all ten tests
+       passed on the patched RTL in the review's simulation, and
+       ``size_bins`` failed on release 1.0's RTL.
+     - All ten tests in the ECO sign-off run
+   * - E3
+     - Case worked: bin edges. Bursts of 0, 1 and 2,047 bytes fall in bin 0,
+       2,048 and 4,095 in bin 1, 4,096 in bin 2, 9,000 in bin 3, 65,535 in
+       bin 5, 65,536 and 131,071 in bin 6, and 131,072 and 262,143 in bin 7.
+       The loop reads bits 11 to 16 and the clamp bits 17 to 19 of the 20-bit
+       argument, whose top two bits are always 0. In a simulation of the
+       patched module, every byte value from 0 to 262,143 on each of the four
+       lanes was binned as msb - 10, clamped.
+     - None
+     - No fault found.
+     - ``edges``, ``size_bins``
+   * - E4
+     - Case worked: CONFIG read after an AXI reset of 2 ``axi_clk`` cycles,
+       with ``arvalid`` held from the release. The synchronizer output rises
+       at the second edge after the pin, the register block leaves reset at
+       the third and ``axil_arready`` rises after the fourth, so the first AR
+       handshake falls at the fifth edge. The R response follows at the
+       seventh edge with 0x0000_0110 (REVISION 1, ``QUEUE_DEPTH`` 16) and
+       OKAY. Reads during traffic and during a core reset return the same
+       value with OKAY, because CONFIG does not depend on the core.
+     - None
+     - No fault found. The read path is release 1.0's, and only bit 8 of the
+       value changes.
+     - ``size_bins`` (CONFIG after each reset), ``axi``
+   * - E5
+     - Case worked: timing of the changed cones. The six bin registers are
+       fed through the combinational slot select from the lanes'
+       ``list_write`` and byte bits of ``list_record``, with no register in
+       between. Setup at SS has +449.9 ps (slot 1) and +549.0 ps (slot 0),
+       both from ``list_write``, and +603 ps or more from byte bits 11 to 17.
+       Hold at FF has +42.2 ps. The offset-10 cone reads fewer bits (11 to 17
+       instead of 7 to 17) through the same select, so it is no deeper.
+       ``axil_rdata[15:8]`` have +428.5 to +444.7 ps from the core-side tag
+       compare, and +1,404 ps or more from the address decode, and only bit 8
+       changes, because ``QUEUE_DEPTH`` 16 sets bit 4 in both releases.
+       These slacks use sign-off's parasitics. With the flow's own parasitics
+       of the same database they are at most 11.2 ps lower.
+     - None
+     - No fault found. The margins are several gate delays, and every path
+       from the cones' start registers has at least +343.8 ps, so a few added
+       loads leave them far from failing.
+     - ECO sign-off run (setup and hold at SS and FF)
+   * - E6
+     - Case worked: proofs and other users of the size bins. The carry proofs
+       leave the byte inputs free, and every bin is reachable under both
+       offsets, so the address sequences that they cover are the same. They
+       read release 1.0's RTL, and their result holds for the patch. The
+       lane and collector proofs do not involve the bins, and the collector
+       and the ring carry raw byte counts.
+     - None
+     - No fault found.
+     - ``make formal`` (runs M7 and M8), ``collector``
+   * - E7
+     - Case worked: the CONFIG value. ``{16'd0, REVISION, 8'(QUEUE_DEPTH)}``
+       is 32 bits wide. Each part of a concatenation keeps its own width, so
+       nothing is sign-extended, and the depths of 8 to 16 fit in 8 bits. The
+       high-word capture and the histogram window decode are unchanged.
+     - None
+     - No fault found.
+     - ``size_bins``, ``high_word``, ``axi``

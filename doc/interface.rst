@@ -365,10 +365,10 @@ the index of the highest set bit and ``msb(0) = msb(1) = 0``.
      - Bin k, 1 to 6
      - Bin 7
    * - 0, bytes
-     - 6
-     - 0 to 127
-     - 2^(k+6) to 2^(k+7) - 1
-     - 8,192 and more
+     - 10
+     - 0 to 2,047
+     - 2^(k+10) to 2^(k+11) - 1
+     - 131,072 and more
    * - 1, packets
      - 0
      - 1
@@ -379,6 +379,12 @@ the index of the highest set bit and ``msb(0) = msb(1) = 0``.
      - 0 to 511
      - 2^(k+8) to 2^(k+9) - 1
      - 32,768 and more
+
+A burst of 9,000 bytes, for example, has ``msb = 13`` and lands in size bin 3.
+Release 1.0 binned the size histogram at offset 6 (bin 0 held 0 to 127 bytes
+and bin 7 every burst of 8,192 bytes or more). Release 1.1 moved it to offset
+10 by an ECO, and software tells the two apart by the REVISION field of
+CONFIG.
 
 Counters start at zero after a core reset and wrap modulo 2^64. Up to two
 bursts close in one cycle, and both are counted, also when they fall in the
@@ -425,8 +431,10 @@ except the SLVERR (0b10) cases below.
    * - 0x00C
      - CONFIG
      - RO
-     - ``QUEUE_DEPTH``
-     - Bits 7:0 ``QUEUE_DEPTH``. Other bits read 0.
+     - 0x0000_0110
+     - Bits 7:0 ``QUEUE_DEPTH`` (16). Bits 15:8 REVISION: 1 in release 1.1
+       (size histogram at offset 10), 0 in release 1.0 (offset 6). Other bits
+       read 0.
    * - 0x040 + 4c
      - THRESH_c, c = 0 to 7
      - RW
