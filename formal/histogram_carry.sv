@@ -126,6 +126,81 @@ module histogram_carry (
     end
   end
 
+`ifdef LOWEST_FIRST
+  // flush order of mutant 0
+  // The task script cuts flush_bin of the histogram under proof from the RTL's select (cutpoint),
+  // and this assumption drives it with the lowest pending bin, as the mutant does. The rest of the
+  // histogram and its assertion stay the design's own.
+  logic [63:0] lowest_pending;
+  logic [5:0]  lowest_bin;
+
+  assign lowest_pending = hist.histogram[`HISTOGRAM].pending_any;
+
+  always_comb begin
+    lowest_bin = 6'd0;
+    for (int i = 63; i >= 0; i--) begin
+      if (lowest_pending[i]) begin
+        lowest_bin = 6'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    assume (hist.histogram[`HISTOGRAM].flush_bin == lowest_bin);
+  end
+`endif
+
+`ifdef CLOSE_SCHEDULE
+  // close schedule
+  // Both slots close in every cycle. Bins 0 to BUILD_BINS - 1 and bin 63 are filled to 15 counts,
+  // then the low bins carry two a cycle and bin 63 takes both slots from there on. Reads repeat at
+  // the register block's own rate and each one stalls the flush for a cycle. The inputs are fixed
+  // because an open search did not reach this depth.
+  localparam int BUILD_BINS = 37;
+  localparam int FILL = 15 * (BUILD_BINS + 1);
+  localparam int FIRST_CLOSE = 2;
+
+  logic [9:0]      step = 10'd0;
+  logic [1:0][5:0] schedule_bin;
+
+  always_ff @(posedge clk) begin
+    if (step != 10'h3FF) begin
+      step <= step + 10'd1;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      int index;
+      index = 2 * (int'(step) - FIRST_CLOSE) + s;
+      if (index < FILL) begin
+        schedule_bin[s] = (index / 15 == BUILD_BINS) ? 6'd63 : 6'(index / 15);
+      end else if (index < FILL + BUILD_BINS) begin
+        schedule_bin[s] = 6'(index - FILL);
+      end else begin
+        schedule_bin[s] = 6'd63;
+      end
+    end
+  end
+
+  // A record of 2^(k+6) bytes, 2^k packets and 2^(k+8) ns falls in bin k of every histogram.
+  always_comb begin
+    if (started) begin
+      assume (!core_reset && !axi_reset);
+      assume (slot_close == ((step >= 10'(FIRST_CLOSE)) ? 2'b11 : 2'b00));
+      for (int lane = 0; lane < 4; lane++) begin
+        assume (close_class[lane] == schedule_bin[lane / 2][5:3]);
+        assume (close_bytes[lane] == (18'd64 << schedule_bin[lane / 2][2:0]));
+        assume (close_packets[lane] == (8'd1 << schedule_bin[lane / 2][2:0]));
+        assume (close_duration[lane] == (20'd256 << schedule_bin[lane / 2][2:0]));
+      end
+      assume (!axil_awvalid && !axil_wvalid);
+      assume (axil_arvalid && axil_rready);
+      assume (axil_araddr == {1'b1, 2'(`HISTOGRAM), 9'd0});
+    end
+  end
+`endif
+
 `ifdef PENDING_BOUND
   // no bin ever holds three carries
   always_comb begin

@@ -4,6 +4,8 @@
 The same layers run for each of the three histograms, once with the small
 weights of the no-wrap proof and once with the tight weights of the two-carry
 bound (tasks bound_*). The deliberately false twins run on histogram 0.
+Tasks lowest_first_* check the bound and the no-wrap assertion with the flush
+order of mutant 0 of the second mutant draw, and both must fail.
 """
 import argparse
 import os
@@ -21,6 +23,15 @@ TOP_LAYER = 10
 FALSE_TWINS = [("false_links", 1, "-D FALSE_LINK"), ("false_bins", 2, "-D FALSE_TREE"),
                ("false_tree", 5, "-D FALSE_TREE"), ("false_select", 10, "-D FALSE_SELECT"),
                ("false_prove", 11, "-D FALSE_BUDGET")]
+
+# Mutant 0 of the second draw flushes histogram 1 lowest bin first. Its tasks cut the RTL's
+# flush_bin and let the bench drive it in that order (LOWEST_FIRST) on a fixed close schedule
+# (CLOSE_SCHEDULE), so rtl/ stays as it is. The schedule holds three carries in bin 63 at step 323
+# and wraps it at step 331. bmc3 checks only from the step given here on (-S), just before the
+# failures, which saves most of its time.
+# name, define, first step checked, depth
+LOWEST_FIRST_HISTOGRAM = 1
+LOWEST_FIRST = [("lowest_first_bound", "-D PENDING_BOUND", 315, 340), ("lowest_first_wrap", "", 320, 340)]
 
 SOURCES = "histogram_ram.sv bseg_hist.sv bseg_csr.sv histogram_carry.sv --top histogram_carry"
 
@@ -55,6 +66,10 @@ def false_tasks():
         cut = "sums2" if name == "false_tree" else "sums6" if name == "false_select" else None
         tasks[name] = (0, f"-D CARRY_INVARIANT -D CHECK_LAYER={layer} {define}", ["falsebmc", "layer"], cut)
     tasks["false_bound"] = (0, "-D FALSE_BOUND", ["pdr"], None)
+    for name, define, _, _ in LOWEST_FIRST:
+        defines = f"-D LOWEST_FIRST -D CLOSE_SCHEDULE {define}".strip()
+        cut = f"hist.histogram[{LOWEST_FIRST_HISTOGRAM}].flush_bin"
+        tasks[f"{name}_h{LOWEST_FIRST_HISTOGRAM}"] = (LOWEST_FIRST_HISTOGRAM, defines, ["lowest"], cut)
     return tasks
 
 
@@ -66,9 +81,13 @@ def sby_text():
     lines += ["", "[options]", "mode prove", "aigsmt z3"]
     for tag in ("layered", "sums", "linkcheck"):
         lines += [f"{tag}: depth 1", f"{tag}: timeout 10800"]
-    lines += ["spacing: timeout 10800", "falsebmc: mode bmc", "falsebmc: depth 24"]
+    lines += ["spacing: timeout 10800", "falsebmc: mode bmc", "falsebmc: depth 24", "lowest: mode bmc"]
+    for name, _, _, depth in LOWEST_FIRST:
+        lines.append(f"{name}_h{LOWEST_FIRST_HISTOGRAM}: depth {depth}")
     lines += ["", "[engines]", "pdr: abc pdr", "layered: smtbmc z3", "sums: smtbmc z3",
               "linkcheck: smtbmc --unroll z3 -- --noincr", "falsebmc: abc bmc3"]
+    for name, _, first, _ in LOWEST_FIRST:
+        lines.append(f"{name}_h{LOWEST_FIRST_HISTOGRAM}: abc bmc3 -S {first}")
     lines += ["", "[script]", "read_verilog -formal -sv macro_stubs.sv"]
     for name, (histogram, defines, _, _) in tasks.items():
         lines.append(f"{name}: read_slang -D HISTOGRAM={histogram} {defines} {SOURCES}")
@@ -83,7 +102,7 @@ def sby_text():
     lines.append("layer: chformal -remove t:$check a:src=*bseg_hist.sv* %i")
     # The identity task keeps every adder at its full width: wreduce would narrow the sums.
     lines += ["sums: opt_expr -keepdc", "sums: opt_clean", "sums: opt -noff -keepdc", "sums: opt_clean", "sums: check"]
-    for tag in ("pdr", "layered", "linkcheck", "falsebmc"):
+    for tag in ("pdr", "layered", "linkcheck", "falsebmc", "lowest"):
         lines.append(f"{tag}: prep -top histogram_carry")
     lines += ["", "[files]"]
     lines += [os.path.join(ROOT, "formal", name) for name in ("macro_stubs.sv", "histogram_carry.sv")]

@@ -280,3 +280,12 @@ folder, one file per run.
      - 
      - 
      - 
+   * - M9
+     - pending-carry bound with the flush order of mutant 0, fails on the proof bench, make formal passes
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
