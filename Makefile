@@ -14,7 +14,7 @@ export SDC_SHIFT := $(CURDIR)/constraints/bseg_shift.sdc
 export PLACE_DENSITY
 export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB
 
-.PHONY: all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal paths clean FORCE
+.PHONY: eco_sources eco_synth eco_views ci_size_bins verify_size_bins all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal paths clean FORCE
 all: views
 
 # Each stage depends on a digest of its inputs' content, rewritten only when
@@ -155,18 +155,159 @@ $(BUILD)/views/$(DESIGN_NAME).%: $(FINAL_ODB) $(GDS)
 	cp $(BUILD)/final/$(@F) $@
 views: $(VIEWS)
 
+# ECO size_bins on release 1.0: the patches of eco/size_bins applied to a
+# copy of the RTL and bench. Release 1.0's own files stay as they are.
+ECO_NAME := size_bins
+ECO_BUILD := $(BUILD)/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SOURCES := $(ECO_SRC)/patched
+$(eval $(call digest,$(ECO_NAME)/src,$(RTL_FILES) tb/bseg_model.sv tb/bseg_tb.sv $(ECO_PATCHES),,))
+$(ECO_SOURCES): $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp $(RTL_FILES) $(ECO_SRC)/rtl/
+	cp tb/bseg_model.sv tb/bseg_tb.sv $(ECO_SRC)/tb/
+	for file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$file || exit 1; done
+	touch $@
+eco_sources: $(ECO_SOURCES)
+
+# resynthesis of the patched RTL, by release 1.0's script
+ECO_SYNTH := $(ECO_BUILD)/synth/$(DESIGN_NAME).v
+$(eval $(call digest,$(ECO_NAME)/synth,$(ECO_RTL_FILES) flow/synth.tcl flow/config.mk,QUEUE_DEPTH=$(QUEUE_DEPTH) SYNTH_ADDERS=$(SYNTH_ADDERS),$(ECO_SOURCES)))
+$(ECO_SYNTH): $(ECO_BUILD)/synth/inputs.sha256
+	RTL_FILES="$(ECO_RTL_FILES)" OUT_DIR=$(CURDIR)/$(@D) yosys -q -c flow/synth.tcl -l $(@D)/yosys.log > /dev/null \
+	  || { tail -20 $(@D)/yosys.log; exit 1; }
+eco_synth: $(ECO_SYNTH)
+
+# the changed registers and their fan-in cones in the new netlist
+ECO_REGISTERS := hist.record_address[0] hist.record_address[1] hist.record_address[2] \
+  hist.record_address[18] hist.record_address[19] hist.record_address[20] axil_rdata[8]
+export ECO_REGISTERS
+ECO_CONES := $(ECO_BUILD)/cones/cones.tcl
+$(eval $(call digest,$(ECO_NAME)/cones,eco/$(ECO_NAME)/cones.tcl flow/common.tcl $(ECO_SYNTH) $(TECH_VIEWS),ECO_REGISTERS=$(ECO_REGISTERS),$(ECO_SYNTH) $(TECH_VIEWS)))
+$(ECO_CONES): $(ECO_BUILD)/cones/inputs.sha256
+	@mkdir -p $(@D)
+	OUT_DIR=$(CURDIR)/$(@D) ECO_SYNTH=$(ECO_SYNTH) $(OPENROAD) eco/$(ECO_NAME)/cones.tcl > $(@D)/cones.log 2>&1 \
+	  || { tail -20 $(@D)/cones.log; exit 1; }
+	@grep '^cones:' $(@D)/cones.log
+
+# the patch on release 1.0's final database: new cones, dead gates swept,
+# new cells legalized around the locked release cells
+ECO_START := $(FINAL_ODB)
+CELL_LEFS := $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+ECO_PATCH := $(ECO_BUILD)/patch/$(DESIGN_NAME).odb
+$(eval $(call digest,$(ECO_NAME)/patch,eco/$(ECO_NAME)/patch.tcl eco/$(ECO_NAME)/def_routing.py $(COMMON) $(ECO_CONES) $(ECO_START),,$(ECO_CONES) $(ECO_START)))
+ECO_CLEAR_FILL := $(ECO_BUILD)/patch/clear_fill.txt
+$(ECO_PATCH): export START_ODB = $(ECO_START)
+$(ECO_PATCH): export CLEAR_FILL := $(ECO_CLEAR_FILL)
+$(ECO_PATCH): export ECO_CONES := $(ECO_CONES)
+$(ECO_PATCH): export ECO_NAME := $(ECO_NAME)
+$(ECO_PATCH): $(ECO_BUILD)/patch/inputs.sha256
+	python3 eco/$(ECO_NAME)/def_routing.py clear --def $(BUILD)/final/$(DESIGN_NAME).def --lef $(TECH_VIEWS) \
+	  --cell-lef $(CELL_LEFS) --out $(ECO_CLEAR_FILL)
+	$(call openroad_stage,eco/$(ECO_NAME)/patch.tcl,$(@D)/patch.log)
+	@grep '^patch:' $(@D)/patch.log
+
+# Only the nets whose pins changed are routed. A scratch session reads the
+# patched DEF with every other net turned special, so that the router keeps
+# their wires as fixed shapes, and the routed nets are spliced back into the
+# patched DEF. Kept nets that the router names in a violation are routed
+# too in the next round, and so are kept nets whose wires lie corner to
+# corner with a routed wire closer than the corner spacing of 20 nm, because
+# the router does not check corner spacing against special wires (run E1).
+ECO_ROUTE_ROUNDS := 4
+ECO_ROUTE_ITERATIONS := 16
+ECO_ROUTED_DEF := $(ECO_BUILD)/route/$(DESIGN_NAME).def
+$(eval $(call digest,$(ECO_NAME)/route,eco/$(ECO_NAME)/route.tcl eco/$(ECO_NAME)/def_routing.py flow/common.tcl $(ECO_PATCH),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS),$(ECO_PATCH)))
+$(ECO_ROUTED_DEF): export ROUTE_ITERATIONS := $(ECO_ROUTE_ITERATIONS)
+$(ECO_ROUTED_DEF): $(ECO_BUILD)/route/inputs.sha256
+	@rm -f $(@D)/released.txt; touch $(@D)/released.txt
+	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  python3 eco/$(ECO_NAME)/def_routing.py hold --def $(ECO_BUILD)/patch/$(DESIGN_NAME).def \
+	    --nets $(ECO_BUILD)/patch/routed_nets.txt --release $(@D)/released.txt \
+	    --lef $(TECH_VIEWS) --out $(@D)/held.def || exit 1; \
+	  if OUT_DIR=$(CURDIR)/$(@D) HELD_DEF=$(CURDIR)/$(@D)/held.def \
+	    $(OPENROAD) eco/$(ECO_NAME)/route.tcl > $(@D)/route_$$round.log 2>&1; then \
+	    $(PYTHON_EXE) eco/$(ECO_NAME)/def_routing.py corners --routed $(@D)/routed.def --held $(@D)/held.def \
+	      --nets $(@D)/held.def.nets --lef $(TECH_VIEWS) > $(@D)/corners.txt || exit 1; \
+	    if [ ! -s $(@D)/corners.txt ]; then \
+	      echo "route: round $$round routed clean, $$(wc -l < $(@D)/held.def.nets) nets"; \
+	      python3 eco/$(ECO_NAME)/def_routing.py splice --def $(ECO_BUILD)/patch/$(DESIGN_NAME).def \
+	        --routed $(@D)/routed.def --out $@ || exit 1; \
+	      exit 0; \
+	    fi; \
+	    cat $(@D)/corners.txt >> $(@D)/released.txt; \
+	    echo "route: round $$round routed clean, $$(wc -l < $(@D)/corners.txt) kept nets at a corner of a routed wire"; \
+	    continue; \
+	  fi; \
+	  grep -q 'routing violations left' $(@D)/route_$$round.log || { tail -20 $(@D)/route_$$round.log; exit 1; }; \
+	  python3 eco/$(ECO_NAME)/def_routing.py blockers --report $(@D)/route_drc.rpt --nets $(@D)/held.def.nets \
+	    >> $(@D)/released.txt || exit 1; \
+	  echo "route: round $$round left $$(grep -c '^violation' $(@D)/route_drc.rpt) violations"; \
+	done; \
+	echo "route: violations left after $(ECO_ROUTE_ROUNDS) rounds"; exit 1
+
+# the ECO database from the spliced DEF, and its timing
+ECO_ODB_SIZE_BINS := $(ECO_BUILD)/eco/$(DESIGN_NAME).odb
+$(eval $(call digest,$(ECO_NAME)/eco,eco/$(ECO_NAME)/load.tcl $(COMMON) $(ECO_ROUTED_DEF),,$(ECO_ROUTED_DEF)))
+$(ECO_ODB_SIZE_BINS): export ROUTED_DEF := $(ECO_ROUTED_DEF)
+$(ECO_ODB_SIZE_BINS): $(ECO_BUILD)/eco/inputs.sha256
+	$(call openroad_stage,eco/$(ECO_NAME)/load.tcl,$(@D)/load.log)
+	@cat $(@D)/eco.txt
+
+# fill, final database, GDS and hand-off views of the ECO design
+ECO_FINAL := $(ECO_BUILD)/final/$(DESIGN_NAME).odb
+$(eval $(call digest,$(ECO_NAME)/final,flow/finish.tcl eco/$(ECO_NAME)/report.tcl scripts/grid_tracks.tcl scripts/clock_report.tcl $(COMMON) $(ECO_ODB_SIZE_BINS),,$(ECO_ODB_SIZE_BINS)))
+$(ECO_FINAL): export ECO_ODB := $(ECO_ODB_SIZE_BINS)
+$(ECO_FINAL): $(ECO_BUILD)/final/inputs.sha256
+	$(call openroad_stage,flow/finish.tcl,$(@D)/finish.log)
+	REPORT_ODB=$(FINAL_ODB) REPORT_OUT=$(CURDIR)/$(@D)/before $(OPENROAD) eco/$(ECO_NAME)/report.tcl > $(@D)/report_before.log 2>&1 \
+	  || { tail -20 $(@D)/report_before.log; exit 1; }
+	REPORT_ODB=$(CURDIR)/$@ REPORT_OUT=$(CURDIR)/$(@D)/after $(OPENROAD) eco/$(ECO_NAME)/report.tcl > $(@D)/report_after.log 2>&1 \
+	  || { tail -20 $(@D)/report_after.log; exit 1; }
+
+ECO_GDS := $(ECO_BUILD)/final/$(DESIGN_NAME).gds
+$(eval $(call digest,$(ECO_NAME)/gds,flow/gds.py $(ECO_FINAL) $(TECH_VIEWS),,$(ECO_FINAL)))
+$(ECO_GDS): $(ECO_BUILD)/gds/inputs.sha256
+	klayout -b -r flow/gds.py -rd def_file=$(ECO_BUILD)/final/$(DESIGN_NAME).def -rd tech=$(BUILD)/tech/asap7_m7.lyt \
+	  -rd gds_dir=$(PLATFORM_DIR)/gds -rd vts="$(SYNTH_VT) $(REPAIR_VT)" -rd out=$@ > $(ECO_BUILD)/gds/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/gds/gds.log; exit 1; }
+
+ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(DESIGN_NAME)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(ECO_BUILD)/views/$(DESIGN_NAME)_$(mode).sdc) \
+  $(foreach kind,odb v spef gds,$(ECO_BUILD)/views/$(DESIGN_NAME).$(kind))
+$(eval $(call digest,$(ECO_NAME)/views,flow/views.tcl flow/common.tcl constraints/bseg_func.sdc constraints/bseg_shift.sdc $(ECO_FINAL),,$(ECO_FINAL)))
+$(ECO_BUILD)/views/$(DESIGN_NAME)_%.lib: $(ECO_BUILD)/views/inputs.sha256
+	@mkdir -p $(@D)
+	OUT_DIR=$(CURDIR)/$(@D) FINAL_ODB=$(ECO_FINAL) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+$(ECO_BUILD)/views/$(DESIGN_NAME)_%.sdc: $(ECO_BUILD)/views/inputs.sha256
+	@mkdir -p $(@D)
+	OUT_DIR=$(CURDIR)/$(@D) FINAL_ODB=$(ECO_FINAL) VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+$(ECO_BUILD)/views/$(DESIGN_NAME).%: $(ECO_FINAL) $(ECO_GDS)
+	@mkdir -p $(@D)
+	cp $(ECO_BUILD)/final/$(@F) $@
+eco_views: $(ECO_VIEWS)
+
 # continuous integration: the design checks beside the flow to placement with
 # its floorplan targets, then the early sign-off of the placed database
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 4
 ci:
-	$(MAKE) -j 2 ci_checks place
+	$(MAKE) -j 3 ci_checks ci_size_bins place
 	signoff run signoff/bseg.toml -D build=$(BUILD) --early $(PLACE_ODB) -j $(THREADS)
 
 ci_checks:
 	signoff run signoff/bseg.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 	python3 scripts/reset_x_check.py
 	python3 scripts/reset_x_check.py --self-test
+
+# the patched design of the ECO: lock, design and bench
+ci_size_bins: $(ECO_SOURCES)
+	signoff run signoff/bseg_size_bins.toml -D build=$(BUILD) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci_size_bins
 
 # floorplan picture for the README, from the final DEF
 picture: $(FINAL_ODB)
@@ -202,18 +343,18 @@ HISTOGRAM_SBY := $(FORMAL_DIR)/histogram_carry.sby
 LANE_TASKS := wait_count state_capture
 HISTOGRAM_TASKS := $(shell python3 formal/histogram_tasks.py --list proofs)
 FALSE_TASKS := false_ring $(shell python3 formal/histogram_tasks.py --list false)
-sby_file = $(if $(filter $(1),$(LANE_TASKS) false_ring),lane_collector.sby,$(CURDIR)/$(HISTOGRAM_SBY))
+sby_file = $(if $(filter $(1),$(LANE_TASKS) false_ring),lane_collector.sby,$(abspath $(HISTOGRAM_SBY)))
 formal: $(addprefix formal-proof-,$(LANE_TASKS) $(HISTOGRAM_TASKS)) $(addprefix formal-false-,$(FALSE_TASKS))
 $(HISTOGRAM_SBY): FORCE
 	@mkdir -p $(@D)
 	python3 formal/histogram_tasks.py > $@
 formal-proof-%: $(HISTOGRAM_SBY)
-	@cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/$* $(call sby_file,$*) $* > $(CURDIR)/$(FORMAL_DIR)/$*.log 2>&1; \
-	  status=$$?; grep -h 'DONE\|Elapsed clock' $(CURDIR)/$(FORMAL_DIR)/$*.log | sed 's/^SBY [0-9:]* //'; \
+	@cd formal && sby -f -d $(abspath $(FORMAL_DIR))/$* $(call sby_file,$*) $* > $(abspath $(FORMAL_DIR))/$*.log 2>&1; \
+	  status=$$?; grep -h 'DONE\|Elapsed clock' $(abspath $(FORMAL_DIR))/$*.log | sed 's/^SBY *[0-9:]* //'; \
 	  [ $$status -eq 0 ] || { echo "$*: sby status $$status, a proof was expected"; exit 1; }
 formal-false-%: $(HISTOGRAM_SBY)
-	@cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/$* $(call sby_file,$*) $* > $(CURDIR)/$(FORMAL_DIR)/$*.log 2>&1; \
-	  status=$$?; grep -h 'DONE\|failed assertion' $(CURDIR)/$(FORMAL_DIR)/$*.log | sed 's/^SBY [0-9:]* //'; \
+	@cd formal && sby -f -d $(abspath $(FORMAL_DIR))/$* $(call sby_file,$*) $* > $(abspath $(FORMAL_DIR))/$*.log 2>&1; \
+	  status=$$?; grep -h 'DONE\|failed assertion' $(abspath $(FORMAL_DIR))/$*.log | sed 's/^SBY *[0-9:]* //'; \
 	  [ $$status -eq 2 ] || { echo "$*: sby status $$status, a counterexample was expected"; exit 1; }
 
 # whole sign-off from a clean build: the command with every check, then the
@@ -222,12 +363,34 @@ formal-false-%: $(HISTOGRAM_SBY)
 # that moves the figures.
 RECORD ?=
 SIGNOFF_OUT = build/signoff/$(notdir $(BUILD))
-signoff: views
+# Release 1.0 and the ECO are judged side by side, each on half the threads,
+# while the own checks and the proofs run beside them.
+SIGNOFF_JOBS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+signoff: views eco_views
 	@mkdir -p build/signoff; status=0; \
-	signoff run signoff/bseg.toml -D build=$(BUILD) -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
-	$(MAKE) -k -j $(THREADS) check_floorplan verify_netlist verify_gds formal || status=1; \
+	signoff run signoff/bseg.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(RECORD) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
+	release=$$!; \
+	signoff run signoff/bseg_size_bins.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(RECORD) --out $(SIGNOFF_OUT)_$(ECO_NAME) \
+	  > $(SIGNOFF_OUT)_$(ECO_NAME).log 2>&1 & \
+	eco=$$!; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) check_floorplan verify_netlist verify_gds verify_size_bins formal || status=1; \
+	wait $$release; wait $$eco; \
+	for log in $(SIGNOFF_OUT).log $(SIGNOFF_OUT)_$(ECO_NAME).log; do \
+	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail' $$log; \
+	  grep -q '^SIGNOFF PASS' $$log || status=1; \
+	done; \
 	exit $$status
+
+# own checks on the ECO's final database, netlist and GDS
+verify_size_bins: $(ECO_FINAL) $(ECO_GDS)
+	CHECK_ODB=$(ECO_FINAL) $(OPENROAD) scripts/check_floorplan.tcl > $(ECO_BUILD)/final/check_floorplan.log 2>&1 \
+	  || { grep -v '^\[WARNING STA-1' $(ECO_BUILD)/final/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(ECO_BUILD)/final/check_floorplan.log
+	python3 scripts/reset_x_check.py --netlist $(ECO_BUILD)/final/$(DESIGN_NAME).v --work build/verif/reset_x_$(ECO_NAME)
+	python3 scripts/scan_shift_check.py $(ECO_BUILD)/final/$(DESIGN_NAME).v --work build/verif/scan_shift_$(ECO_NAME)
+	SLVT_SHARE_DB=$(ECO_FINAL) $(OPENROAD) scripts/slvt_share.tcl
+	@cat $(ECO_BUILD)/final/grid_tracks.txt
+	$(PYTHON_EXE) scripts/gds_layer_audit.py $(ECO_GDS)
 
 # worst paths by class and port group on the final database, with the
 # parasitics and effective constraints of the sign-off run

@@ -1,0 +1,97 @@
+include = "signoff/bseg.limits.toml"
+name = "bseg_size_bins"
+design = "eco/size_bins/design.json"
+
+# axi_clk is core_clk divided by two outside the block, with coincident rising edges
+related_clocks = [["core_clk", "axi_clk"]]
+
+# the flow's build folder (make's BUILD)
+[vars]
+build = "build/flow"
+
+# the resynthesized patched RTL and the ECO's final database
+[files]
+synth = "$build/size_bins/synth/bseg.v"
+odb = "$build/size_bins/final/bseg.odb"
+gds = "$build/size_bins/final/bseg.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bseg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bseg_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-stage reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets released while it shifts; each still passes its two-stage synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "col_tdata[99]", "col_tdata[100]", "col_tdata[101]", "col_tdata[102]", "col_tdata[103]", "col_tdata[104]", "col_tdata[105]", "col_tdata[106]", "col_tdata[107]", "col_tdata[108]", "col_tdata[109]", "col_tdata[110]", "col_tdata[111]", "col_tdata[112]", "col_tdata[113]", "col_tdata[114]", "col_tdata[115]", "col_tdata[116]", "col_tdata[117]", "col_tdata[118]", "col_tdata[119]", "col_tdata[120]", "col_tdata[121]", "col_tdata[122]", "col_tdata[123]", "col_tdata[124]", "col_tdata[125]", "col_tdata[126]", "col_tdata[127]"]
+reason = "writes always answer OKAY, and bits 127:99 of every collector beat are zero in the state word and in the ring records"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "md_data[59]", "md_data[60]", "md_data[61]", "md_data[62]", "md_data[63]"]
+reason = "registers are word-addressed, so address bits 1:0 are ignored, and metadata bits 63:59 are reserved"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; functional mode holds scan_en low"
+
+# the ECO starts from release 1.0's final database as make rebuilds it
+[frozen]
+start = "$build/final/bseg.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_57987_", "_57986_", "_57985_", "_57984_", "_57983_", "_57982_", "_57981_", "_57980_",
+  "_54027_", "_68235_", "_68234_", "_68233_", "_54026_", "_54025_", "_69406_", "_69405_",
+  "_54020_", "_69404_", "_54022_", "_54021_", "_69403_", "_69402_", "_68232_", "_68231_",
+  "_68230_", "_68229_", "_54024_", "_54023_", "_54018_", "_54017_", "_54016_", "_54015_",
+  "_54061_", "place5295", "_67981_", "_67980_", "_54060_", "_54056_", "_69453_", "_69452_",
+  "_54053_", "_54052_", "_54051_", "_54050_", "_69451_", "_69450_", "_54059_", "_69449_",
+  "_69448_", "_69447_", "_67979_", "_67978_", "_67977_", "_67976_", "_54058_", "_54057_",
+  "_54055_", "_54054_"
+]
+reason = "gates of the old size-bin and CONFIG read cones, swept by the patch once the changed registers take the new cones; fill is taken out and put back around the new cells"
+
+# the ECO's own targets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
