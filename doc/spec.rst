@@ -854,3 +854,94 @@ formal`` requires each to fail with a counterexample. The proof tasks have a
 three-hour limit, and a task that ends undecided fails the target like a
 failed proof. In run M8 all 89 proof tasks passed and every false twin
 failed, in 27 minutes with six jobs.
+
+Tasks ``lowest_first_bound_h1`` and ``lowest_first_wrap_h1`` take the flush
+order of mutant 0 of the second mutant draw (lowest pending bin first). They
+cut the RTL's ``flush_bin`` of histogram 1 and let the bench drive it in that
+order, on a fixed schedule of closes, and ``make formal`` requires both to
+fail. With that order bin 63 reaches three carries and then wraps, which the
+design's order prevents on the same schedule (run M9). The schedule needs 86
+closes in 43 cycles and a histogram read every 9 cycles, more than the ports
+give, so the mutant is not shown visible at the ports either.
+
+Release 1.1: size-histogram ECO
+-------------------------------
+
+Release 1.0 binned the size histogram at offset 6, so bin 7 took every burst
+of 8,192 bytes or more. A burst of six 1,500-byte packets already landed
+there, while bursts reach 262,143 bytes. Release 1.1 moves the size histogram
+to offset 10 (bin 0 holds 0 to 2,047 bytes, bin 7 every burst of 131,072 bytes
+or more) and adds the read-only field REVISION to CONFIG bits 15:8, 0 in
+release 1.0 and 1 in release 1.1 (interface specification, Histograms and
+Registers). Nothing else changes at the ports or registers.
+
+The change was made as an ECO on release 1.0's final database. Release 1.0's
+RTL, testbench, constraints and flow scripts are not edited, ``make`` still
+rebuilds its final database and ``signoff/bseg.toml`` still judges it. The RTL
+change and the model and bench change are patches in ``eco/size_bins/``, which
+``make`` applies to a copy in the build folder. Seven registers get a new next
+state: the three bin bits of the size histogram's record address in both
+record slots (``hist.record_address`` bits 0 to 2 and 18 to 20) and bit 8 of
+the AXI read data. REVISION is 1, and ``QUEUE_DEPTH`` (16) fills bits 7:0 as
+before, so bit 8 is the only bit of CONFIG that moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Stage
+     - Script
+     - Work
+   * - sources, synthesis
+     - ``Makefile``, ``flow/synth.tcl``
+     - Patched copy of the RTL and bench, synthesized by release 1.0's script.
+   * - cones
+     - ``eco/size_bins/cones.tcl``
+     - Fan-in cones of the seven registers in the new netlist, back to
+       register and macro outputs and input ports.
+   * - patch
+     - ``eco/size_bins/patch.tcl``
+     - On release 1.0's final database: copies the cones, connects the
+       registers to them, sweeps the gates left without loads, and legalizes
+       the new cells with every other cell locked.
+   * - route
+     - ``eco/size_bins/route.tcl``, ``eco/size_bins/def_routing.py``
+     - Routes the nets whose pins changed in a scratch session from DEF, with
+       every other net made special, and splices the routed nets into the
+       patched DEF.
+   * - database, finish
+     - ``eco/size_bins/load.tcl``, ``flow/finish.tcl``
+     - ECO database from the spliced DEF, then fill, netlist, SPEF and
+       reports, as for release 1.0. GDS and hand-off views follow.
+
+A cone cell is not copied where the database already holds a cell of the same
+function with the same inputs, and the new cone takes that cell's output
+instead. The register block's read path shares most of its decode between the
+bits, so this keeps the new gates to those that differ. New cells take only
+fill sites with no signal wire on M1 or M2 above them. Fill is not a cell of
+the release in this sense, so it is taken out of those sites and put back
+around the new cells by the finishing stage. Where new cells were allowed into
+every fill site, their pins lay under the kept wires and the router could not
+reach them without shorts (run E1).
+
+The ECO has its own sign-off configuration, ``signoff/bseg_size_bins.toml``,
+with release 1.0's limits. It points at the patched RTL and bench, takes the
+resynthesized netlist as ``files.synth`` for the equivalence check, and
+freezes ports, pins, pin order, outline, clock tree and placement against the
+final database that ``make`` rebuilds for release 1.0. The gates swept by the
+patch are listed as exceptions. The ECO's own targets are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - ``cells_moved``
+     - 0
+   * - ``cells_added``
+     - at most 100
+   * - ``cells_removed``
+     - at most 100
+   * - ``nets_rerouted``
+     - at most 1,000 (about 2% of the nets)
