@@ -217,7 +217,7 @@ $(ECO_PATCH): $(ECO_BUILD)/patch/inputs.sha256
 # too in the next round, and so are kept nets whose wires lie corner to
 # corner with a routed wire closer than the corner spacing of 20 nm, because
 # the router does not check corner spacing against special wires (run E1).
-ECO_ROUTE_ROUNDS := 4
+ECO_ROUTE_ROUNDS := 10
 ECO_ROUTE_ITERATIONS := 16
 ECO_ROUTED_DEF := $(ECO_BUILD)/route/$(DESIGN_NAME).def
 $(eval $(call digest,$(ECO_NAME)/route,eco/$(ECO_NAME)/route.tcl eco/$(ECO_NAME)/def_routing.py flow/common.tcl $(ECO_PATCH),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS),$(ECO_PATCH)))
