@@ -316,11 +316,11 @@ ci_checks:
 ci_size_bins: $(ECO_SOURCES)
 	signoff run signoff/bseg_size_bins.toml -D build=$(BUILD) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci_size_bins
 
-# floorplan picture for the README, from the final DEF
-picture: $(FINAL_ODB)
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final/$(DESIGN_NAME).def \
+# floorplan picture for the README, from the final DEF of release 1.1
+picture: $(ECO_FINAL)
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO_BUILD)/final/$(DESIGN_NAME).def \
 	  -rd tech=$(BUILD)/tech/asap7_m7.lyt -rd out=doc/bseg_layout.png -rd width=800 \
-	  > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+	  > $(ECO_BUILD)/final/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/final/picture.log; exit 1; }
 
 # own checks on the final netlist, database and GDS
 verify_netlist: verify_reset_x verify_scan verify_slvt
