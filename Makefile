@@ -256,13 +256,12 @@ $(ECO_ROUTED_DEF): $(ECO_BUILD)/route/inputs.sha256
 	grep '^route_all:' $(@D)/route_all.log; \
 	cp $(@D)/routed_all.def $@
 
-# the ECO database from the spliced DEF, and its timing
+# the ECO database from the routed DEF
 ECO_ODB_SIZE_BINS := $(ECO_BUILD)/eco/$(DESIGN_NAME).odb
 $(eval $(call digest,$(ECO_NAME)/eco,eco/$(ECO_NAME)/load.tcl $(COMMON) $(ECO_ROUTED_DEF),,$(ECO_ROUTED_DEF)))
 $(ECO_ODB_SIZE_BINS): export ROUTED_DEF := $(ECO_ROUTED_DEF)
 $(ECO_ODB_SIZE_BINS): $(ECO_BUILD)/eco/inputs.sha256
 	$(call openroad_stage,eco/$(ECO_NAME)/load.tcl,$(@D)/load.log)
-	@cat $(@D)/eco.txt
 
 # fill, final database, GDS and hand-off views of the ECO design
 ECO_FINAL := $(ECO_BUILD)/final/$(DESIGN_NAME).odb
@@ -274,6 +273,7 @@ $(ECO_FINAL): $(ECO_BUILD)/final/inputs.sha256
 	  || { tail -20 $(@D)/report_before.log; exit 1; }
 	REPORT_ODB=$(CURDIR)/$@ REPORT_OUT=$(CURDIR)/$(@D)/after $(OPENROAD) eco/$(ECO_NAME)/report.tcl > $(@D)/report_after.log 2>&1 \
 	  || { tail -20 $(@D)/report_after.log; exit 1; }
+	@grep -h -A6 'group core_clk' $(@D)/before.groups.rpt $(@D)/after.groups.rpt | grep -E 'MET|VIOLATED'
 
 ECO_GDS := $(ECO_BUILD)/final/$(DESIGN_NAME).gds
 $(eval $(call digest,$(ECO_NAME)/gds,flow/gds.py $(ECO_FINAL) $(TECH_VIEWS),,$(ECO_FINAL)))

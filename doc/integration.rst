@@ -401,12 +401,15 @@ same parasitics (its three SPEF files of run F10 are identical), and one SPEF,
 extracted with the flow's seven-metal rules, serves SS and FF alike here. The
 chip must add its own RC margin. The flow's rules give 4.6% more wire
 capacitance than the kit's own file, with which sign-off extracts (62.6
-against 59.9 pF in run F10, see the specification, Seven-metal stack), so
-setup on the hand-off SPEF is slightly pessimistic. In run F10, with it and
-``bseg_func.sdc``, the worst setup slack at SS was +10.5 ps, against +16.5 ps
-in sign-off, and the worst hold slack at FF +9.0 ps, against +6.2 ps. The
-chip's hold check on the block should therefore keep 3 ps of margin over the
-hand-off views.
+against 59.9 pF in run F10). Run X1 found that the flow's rules are the ones
+that the extractor reads correctly on the seven-metal database, and that the
+kit's file reads the wrong tables on M3 to M6 (specification, Seven-metal
+stack). The hand-off SPEF therefore holds the right parasitics, and
+sign-off's setup slack is about 6 ps optimistic. In run F10, with the SPEF
+and ``bseg_func.sdc``, the worst setup slack at SS was +10.5 ps, against
++16.5 ps in sign-off, and the worst hold slack at FF +9.0 ps, against
++6.2 ps. The chip's hold check on the block should keep 3 ps of margin over
+the hand-off views.
 
 The Liberty models leave out these arcs:
 
@@ -424,6 +427,80 @@ The Liberty models leave out these arcs:
   ``md_data[63:59]``, and the constant outputs ``axil_bresp[1:0]`` and
   ``col_tdata[127:99]``, which have no timing path.
 * The 20 ps relation between the two clock pins, which Liberty cannot state.
+
+Release 1.1
+-----------
+
+Release 1.1 moves the size histogram to offset 10 and adds CONFIG.REVISION
+(interface specification, Histograms and Registers). It was made as an ECO
+on release 1.0's final database (specification, Release 1.1: size-histogram
+ECO), so the block's outline, pins, obstructions, clock tree and every placed
+cell of release 1.0 stay where they were. ``make eco_views`` writes the views
+of release 1.1 into ``build/flow/size_bins/views/``, with the same files as
+above.
+
+``scripts/abstract_diff.py`` compares the two abstract LEFs with their pins
+taken in name order, since the supply pins are written in another order from
+a database that was read from DEF.
+
+.. code-block:: text
+
+   python3 scripts/abstract_diff.py build/flow/views/bseg.lef build/flow/size_bins/views/bseg.lef
+   PASS abstract: outline, 338 pins and obstructions the same
+
+The only textual difference is the order of the ``VDD`` and ``VSS`` pins. A
+copy of the ECO's LEF with one strap 0.1 um wider fails the same comparison.
+
+``scripts/liberty_diff.py`` lists the timing tables of the Liberty models
+that moved between the releases.
+
+The ECO routes every net of the block again (specification, Release 1.1:
+size-histogram ECO), so port timing moved on most interfaces, although no
+port register, clock tree cell or input buffer moved. The cell area of the
+models grows from 27,301.3 to 27,309.0 um2. At SS, 717 of the 1,174 tables
+moved by more than 1 ps (673 at TT, 644 at FF). The largest moves at SS, by
+interface and kind of arc, all from run E1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 38
+
+   * - Ports
+     - Arc
+     - Change at SS (ps)
+     - Largest
+   * - ``col_req_*``, ``col_tready``
+     - setup, hold
+     - -69.0 to +69.4
+     - ``col_req_flow[1]`` setup +69.4, hold -69.0 (rise)
+   * - ``col_t*``
+     - clock to output
+     - -0.2 to +19.7
+     -
+   * - ``axil_*``
+     - setup, hold
+     - -31.2 to +31.5
+     - ``axil_araddr[3]`` setup +31.5
+   * - ``axil_*``
+     - clock to output
+     - -31.1 to +25.6
+     - ``axil_rdata[24]`` -31.1, ``axil_rdata[17]`` +25.6
+   * - ``md_*``
+     - setup, hold
+     - -13.8 to +13.9
+     - setup better, hold worse by the same amount
+   * - ``scan_*``
+     - all
+     - -9.9 to +28.0
+     - ``scan_out[1]`` clock to output +28.0
+   * - ``core_clk``
+     - clock tree path
+     - 0 to +7.1
+     - insertion delay
+
+Every port still meets its budget in the ECO's sign-off run. The models of
+release 1.1 also carry ``pg_pin`` groups for ``VDD`` and ``VSS``, because its
+database was read back from DEF with its supply nets.
 
 Estimates
 ---------

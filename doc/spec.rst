@@ -905,10 +905,12 @@ before, so bit 8 is the only bit of CONFIG that moves.
        registers to them, sweeps the gates left without loads, and legalizes
        the new cells with every other cell locked.
    * - route
-     - ``eco/size_bins/route.tcl``, ``eco/size_bins/def_routing.py``
+     - ``eco/size_bins/route.tcl``, ``eco/size_bins/def_routing.py``,
+       ``eco/size_bins/route_all.tcl``
      - Routes the nets whose pins changed in a scratch session from DEF, with
        every other net made special, and splices the routed nets into the
-       patched DEF.
+       patched DEF. If three rounds do not close, routes every signal net of
+       the patched database again.
    * - database, finish
      - ``eco/size_bins/load.tcl``, ``flow/finish.tcl``
      - ECO database from the spliced DEF, then fill, netlist, SPEF and
@@ -923,6 +925,15 @@ the release in this sense, so it is taken out of those sites and put back
 around the new cells by the finishing stage. Where new cells were allowed into
 every fill site, their pins lay under the kept wires and the router could not
 reach them without shorts (run E1).
+
+Routing only the changed nets needs the other wires held. The router keeps
+routed wires clear of special wiring for shorts, spacing and end-of-line
+rules, but it does not check corner spacing against it. In run E1 the 188
+changed nets routed clean in the scratch session and sign-off then found 11
+corner-spacing misses on M3 against held wires. Routing the held nets at such
+corners too moved the misses to other held wires in each round, so the route
+stage falls back to routing every net, and the ``nets_rerouted`` target is
+missed (row in ``signoff/pending``).
 
 The ECO has its own sign-off configuration, ``signoff/bseg_size_bins.toml``,
 with release 1.0's limits. It points at the patched RTL and bench, takes the
