@@ -210,51 +210,23 @@ $(ECO_PATCH): $(ECO_BUILD)/patch/inputs.sha256
 	$(call openroad_stage,eco/$(ECO_NAME)/patch.tcl,$(@D)/patch.log)
 	@grep '^patch:' $(@D)/patch.log
 
-# Only the nets whose pins changed are routed, where that closes. A scratch
-# session reads the patched DEF with every other net turned special, so that
-# the router keeps their wires as fixed shapes, and the routed nets are
-# spliced back into the patched DEF. Kept nets that the router names in a
-# violation are routed too in the next round, and so are kept nets whose
-# wires lie corner to corner with a routed wire closer than the corner
-# spacing of 20 nm, because the router does not check corner spacing against
-# special wires. If the rounds do not close, every signal net of the patched
-# database is routed again (run E1).
-ECO_ROUTE_ROUNDS := 3
+# Only the nets whose pins changed are routed. A scratch session reads the
+# patched DEF with every other net turned special, so that the router keeps
+# their wires as fixed shapes, and the routed nets are spliced back into the
+# patched DEF. The router does not check corner spacing against special
+# wires, so the result can break that rule where a routed wire meets a kept
+# one (run E1).
 ECO_ROUTE_ITERATIONS := 16
 ECO_ROUTED_DEF := $(ECO_BUILD)/route/$(DESIGN_NAME).def
-$(eval $(call digest,$(ECO_NAME)/route,eco/$(ECO_NAME)/route.tcl eco/$(ECO_NAME)/route_all.tcl eco/$(ECO_NAME)/def_routing.py flow/common.tcl $(ECO_PATCH),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS),$(ECO_PATCH)))
+$(eval $(call digest,$(ECO_NAME)/route,eco/$(ECO_NAME)/route.tcl eco/$(ECO_NAME)/def_routing.py flow/common.tcl $(ECO_PATCH),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS),$(ECO_PATCH)))
 $(ECO_ROUTED_DEF): export ROUTE_ITERATIONS := $(ECO_ROUTE_ITERATIONS)
-$(ECO_ROUTED_DEF): export PATCH_ODB := $(ECO_PATCH)
 $(ECO_ROUTED_DEF): $(ECO_BUILD)/route/inputs.sha256
-	@rm -f $(@D)/released.txt; touch $(@D)/released.txt
-	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
-	  python3 eco/$(ECO_NAME)/def_routing.py hold --def $(ECO_BUILD)/patch/$(DESIGN_NAME).def \
-	    --nets $(ECO_BUILD)/patch/routed_nets.txt --release $(@D)/released.txt \
-	    --lef $(TECH_VIEWS) --out $(@D)/held.def || exit 1; \
-	  if OUT_DIR=$(CURDIR)/$(@D) HELD_DEF=$(CURDIR)/$(@D)/held.def \
-	    $(OPENROAD) eco/$(ECO_NAME)/route.tcl > $(@D)/route_$$round.log 2>&1; then \
-	    $(PYTHON_EXE) eco/$(ECO_NAME)/def_routing.py corners --routed $(@D)/routed.def --held $(@D)/held.def \
-	      --nets $(@D)/held.def.nets --lef $(TECH_VIEWS) > $(@D)/corners.txt || exit 1; \
-	    if [ ! -s $(@D)/corners.txt ]; then \
-	      echo "route: round $$round routed clean, $$(wc -l < $(@D)/held.def.nets) nets"; \
-	      python3 eco/$(ECO_NAME)/def_routing.py splice --def $(ECO_BUILD)/patch/$(DESIGN_NAME).def \
-	        --routed $(@D)/routed.def --out $@ || exit 1; \
-	      exit 0; \
-	    fi; \
-	    cat $(@D)/corners.txt >> $(@D)/released.txt; \
-	    echo "route: round $$round routed clean, $$(wc -l < $(@D)/corners.txt) kept nets at a corner of a routed wire"; \
-	    continue; \
-	  fi; \
-	  grep -q 'routing violations left' $(@D)/route_$$round.log || { tail -20 $(@D)/route_$$round.log; exit 1; }; \
-	  python3 eco/$(ECO_NAME)/def_routing.py blockers --report $(@D)/route_drc.rpt --nets $(@D)/held.def.nets \
-	    >> $(@D)/released.txt || exit 1; \
-	  echo "route: round $$round left $$(grep -c '^violation' $(@D)/route_drc.rpt) violations"; \
-	done; \
-	echo "route: the partial route did not close in $(ECO_ROUTE_ROUNDS) rounds, every net is routed again"; \
-	OUT_DIR=$(CURDIR)/$(@D) $(OPENROAD) eco/$(ECO_NAME)/route_all.tcl > $(@D)/route_all.log 2>&1 \
-	  || { tail -20 $(@D)/route_all.log; exit 1; }; \
-	grep '^route_all:' $(@D)/route_all.log; \
-	cp $(@D)/routed_all.def $@
+	python3 eco/$(ECO_NAME)/def_routing.py hold --def $(ECO_BUILD)/patch/$(DESIGN_NAME).def \
+	  --nets $(ECO_BUILD)/patch/routed_nets.txt --lef $(TECH_VIEWS) --out $(@D)/held.def
+	OUT_DIR=$(CURDIR)/$(@D) HELD_DEF=$(CURDIR)/$(@D)/held.def $(OPENROAD) eco/$(ECO_NAME)/route.tcl > $(@D)/route.log 2>&1 \
+	  || { tail -20 $(@D)/route.log; exit 1; }
+	python3 eco/$(ECO_NAME)/def_routing.py splice --def $(ECO_BUILD)/patch/$(DESIGN_NAME).def \
+	  --routed $(@D)/routed.def --out $@
 
 # the ECO database from the routed DEF
 ECO_ODB_SIZE_BINS := $(ECO_BUILD)/eco/$(DESIGN_NAME).odb

@@ -905,12 +905,10 @@ before, so bit 8 is the only bit of CONFIG that moves.
        registers to them, sweeps the gates left without loads, and legalizes
        the new cells with every other cell locked.
    * - route
-     - ``eco/size_bins/route.tcl``, ``eco/size_bins/def_routing.py``,
-       ``eco/size_bins/route_all.tcl``
+     - ``eco/size_bins/route.tcl``, ``eco/size_bins/def_routing.py``
      - Routes the nets whose pins changed in a scratch session from DEF, with
        every other net made special, and splices the routed nets into the
-       patched DEF. If three rounds do not close, routes every signal net of
-       the patched database again.
+       patched DEF.
    * - database, finish
      - ``eco/size_bins/load.tcl``, ``flow/finish.tcl``
      - ECO database from the spliced DEF, then fill, netlist, SPEF and
@@ -930,10 +928,12 @@ Routing only the changed nets needs the other wires held. The router keeps
 routed wires clear of special wiring for shorts, spacing and end-of-line
 rules, but it does not check corner spacing against it. In run E1 the 188
 changed nets routed clean in the scratch session and sign-off then found 11
-corner-spacing misses on M3 against held wires. Routing the held nets at such
-corners too moved the misses to other held wires in each round, so the route
-stage falls back to routing every net, and the ``nets_rerouted`` target is
-missed (row in ``signoff/pending``).
+corner-spacing misses on M3 against held wires (9 of them in the DRC deck's
+windows). Routing the held nets at such corners too moved the misses to other
+held wires in each round, and routing every net again gave corner-spacing
+misses on M2 to M4 across the die and wires missing from the GDS. The release
+1.1 database is therefore the partial route, and its corner-spacing misses
+stand in ``signoff/pending``.
 
 The ECO has its own sign-off configuration, ``signoff/bseg_size_bins.toml``,
 with release 1.0's limits. It points at the patched RTL and bench, takes the

@@ -160,80 +160,59 @@ the kept wires within 1 um of a routed net's cells with a 6 nm square, so
 that the router's own spacing from the square covers the corner spacing
 (107,000 squares), stuck at 167 violations on M2 and M3 in its first round.
 
-The partial route therefore stays as the first try of the route stage, with
-three rounds, and when they do not close the stage routes every signal net
-of the patched database again (``eco/size_bins/route_all.tcl``), as release
-1.0's timing ECO round does. The ``nets_rerouted`` target is then missed.
-
 Routing every net
 -----------------
 
-The fallback took the patched database, removed the wires of all 50,473
-signal nets and routed them again on 8 threads, while other jobs ran. The
-detailed router converged in seven iterations (36 minutes), with no antenna
-violation:
+As a fourth attempt the patched database lost the wires of all 50,473 signal
+nets and was routed again in one session on 8 threads, as release 1.0's
+timing ECO round does. The detailed router converged in seven iterations (36
+minutes, 18,403 violations after the first, then 2,842, 2,190, 84, 8, 8 and
+0), with no antenna violation. Its net ``_17580_`` (a NAND2x1 driving ten
+gates) came out 7% over the slew limit at SS, which the ECO database stage
+now repairs by giving the driver the SLVT flavor of the same cell (same
+footprint and pins). That took one cell. The sign-off of this database,
+however, failed in more places than the partial route:
 
 .. code-block:: text
 
-   route_all: 50473 nets lose their wires
-   [INFO DRT-0199]   Number of violations = 18403.
-   [INFO DRT-0199]   Number of violations = 2842.
-   [INFO DRT-0199]   Number of violations = 2190.
-   [INFO DRT-0199]   Number of violations = 84.
-   [INFO DRT-0199]   Number of violations = 8.
-   [INFO DRT-0199]   Number of violations = 8.
-   [INFO DRT-0199]   Number of violations = 0.
+   FAIL  lvs          6 of 7 items passed, 346 s
+           fail gds/wires: 22 wires, vias or pins of the database are missing from the GDS: on M2 at 70.674 24.723 um, ...
+   FAIL  routing      5 of 16 items passed, 1210 s
+           fail rules/Corner_Spacing/M2: 21 in .../routing/violations.txt: _01658_ and net6565 at 118.539 157.815 um, ...
+           fail rules/Corner_Spacing/M3: 31 in .../routing/violations.txt: _00270_ and net6945 at 125.415 57.342 um, ...
+           fail rules/Corner_Spacing/M4: 24 in .../routing/violations.txt: _00087_ and _03809_ at 111.360 98.052 um, ...
+   FAIL  drc          2 of 7 items passed, 1281 s
+           fail rule/M2.S.6: 7 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (63.75, 52.32) in bseg, ...
+           fail rule/M3.S.6: 21 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (63.50, 53.02) in bseg, ...
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 41049 (at most 1000)
+   figures: ... setup_slack_ns=0.015253 hold_slack_ns=0.002084 ...
 
-The route stage's output was taken from this session and the stages after it
-ran under ``make``. The partial rounds that ``make`` runs first were not
-repeated in this build folder, since they read only the patched database and
-do not feed the fallback.
+Release 1.0's own whole-design ECO round routes clean in sign-off, so the
+difference lies in how this session routed, which was not found in the time
+of the run: it read the database after the patch with most fill in place and
+without the release flow's layer adjustment and pin access step. The wires
+missing from the GDS were not traced either.
 
-Timing in the flow's own session on the final databases, with the flow's
-extraction (worst endpoint of each path group, setup at SS and hold at FF):
+The release 1.1 database
+------------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
+The partial route of attempt 2 is the best result: it meets every ECO target
+(92 cells added, 58 removed, 0 moved, 246 nets rerouted by sign-off's count),
+and sign-off fails only its 11 corner-spacing misses on M3 against held
+wires, 9 of which the DRC deck's windows show as M3.S.6. The route stage is
+that single partial round, and the misses stand in ``signoff/pending`` with
+their cause. The attempts with more rounds, the marked corners and the whole
+route are in the history of the flow (commits ``b3fe381`` and ``793dc83``).
 
-   * - Group
-     - Release 1.0
-     - Attempt 2 (partial route)
-     - Release 1.1 (full route)
-   * - ``core_clk`` setup
-     - +10.5 ps
-     - +10.1 ps
-     - +4.1 ps
-   * - ``core_clk`` hold
-     - +8.6 ps
-     - +6.9 ps
-     - +2.7 ps
-   * - ``axi_clk`` setup
-     - +422.5 ps
-     - +417.9 ps
-     - +408.9 ps
-   * - ``axi_clk`` hold
-     - +10.4 ps
-     - +10.4 ps
-     - +10.1 ps
+What was not done
+-----------------
 
-The paths into the seven changed registers keep at least +205.9 ps of setup
-and +31.5 ps of hold.
-
-A sign-off run on this database (stopped after 26 minutes, before its DRC and
-LVS groups, to judge the repaired database below) passed routing, equivalence,
-frozen, timing, the bench, coverage, gate simulation, power and IR drop, and
-failed one group:
-
-.. code-block:: text
-
-   FAIL  electrical   11 of 13 items passed, 162 s
-           fail slew/func/SS: 10 pins over; worst _44075_/A2 0.3414 ns (at most 0.32), _44042_/A2 0.3413 ns (at most 0.32)
-   PASS  routing      6 of 6 items passed, 1196 s
-
-All ten pins are loads of net ``_17580_`` (a NAND2x1 driving ten gates), which
-the new route made longer. The ECO database stage now extracts the routed
-design, and gives each driver of a net over the slew limit at SS the SLVT
-flavor of the same cell, which has the same footprint and pins, so no cell
-moves and no wire changes. That took one cell (``_43928_``) and left no slew
-violation in the flow's own extraction.
+- Release 1.1 was not built by ``make signoff`` from an empty build folder,
+  and its release run was not made. The ECO stages ran in the build folder of
+  run F11.
+- The database of the final route stage was rebuilt by ``make`` with the
+  final scripts after the sign-off runs above. The sign-off figures of the
+  partial route come from the first run on the same patch and route.
+- The corner-spacing misses were not repaired, and the whole route's extra
+  misses and missing GDS wires were not diagnosed.

@@ -289,3 +289,12 @@ folder, one file per run.
      - 
      - 
      - 
+   * - E1
+     - size-histogram ECO on release 1.0's final database, to sign-off (partial route)
+     - 16
+     - +15.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 9 (M3.S.6, corner spacing against held wires)
+     - 7,702 (49,783 placed cells)

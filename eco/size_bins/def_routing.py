@@ -150,41 +150,6 @@ def low_shapes(routes):
     return boxes
 
 
-def released_nets(text, nets, routed, sizes, widths, rules, margin, scope):
-    """Kept nets whose M1 or M2 shapes pass over a cell of a routed net."""
-    places = {}
-    match = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
-    for name, master, x, y in re.findall(r"^\s+- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", match.group(1), re.M):
-        places[name] = (master, int(x), int(y))
-    grid = {}
-    step = 2000
-    for name, chunk in nets:
-        if name not in routed:
-            continue
-        for inst in re.findall(r"\( (\S+) \S+ \)", chunk.split("+")[0]):
-            if inst == "PIN" or inst not in places or (scope == "new" and not inst.startswith("eco_")):
-                continue
-            master, x, y = places[inst]
-            width, height = sizes[master]
-            box = (x - margin, y - margin, x + width + margin, y + height + margin)
-            for column in range(box[0] // step, box[2] // step + 1):
-                for row in range(box[1] // step, box[3] // step + 1):
-                    grid.setdefault((column, row), []).append(box)
-    released = set()
-    for name, chunk in nets:
-        if name in routed or "+ ROUTED" not in chunk:
-            continue
-        for x1, y1, x2, y2 in low_shapes(special_routes(name, chunk, widths, rules)):
-            hit = any(x1 < bx2 and bx1 < x2 and y1 < by2 and by1 < y2
-                      for column in range(x1 // step, x2 // step + 1)
-                      for row in range(y1 // step, y2 // step + 1)
-                      for bx1, by1, bx2, by2 in grid.get((column, row), ()))
-            if hit:
-                released.add(name)
-                break
-    return released
-
-
 def hold(args):
     text = read(args.defin)
     routed = set(read(args.nets).split())
@@ -192,15 +157,6 @@ def hold(args):
     rules = rule_widths(text)
     head, specials, tail = section(text, "SPECIALNETS")
     middle, nets, rest = section(tail, "NETS")
-    if args.release:
-        routed |= set(read(args.release).split()) & {name for name, _ in nets}
-    if args.cell_lef:
-        released = released_nets(text, nets, routed, cell_sizes(args.cell_lef), widths, rules,
-                                 args.margin, args.scope)
-        print(f"def_routing: {len(released)} kept nets pass over cells of the routed nets and are routed too")
-        routed |= released
-    with open(args.out + ".nets", "w") as handle:
-        handle.write("\n".join(sorted(routed)) + "\n")
     kept = []
     for name, chunk in nets:
         if name in routed:
@@ -237,19 +193,6 @@ def splice(args):
     with open(args.out, "w") as handle:
         handle.write(join_section(head, "NETS", nets, tail))
     print(f"def_routing: {count} routed nets spliced")
-
-
-def blockers(args):
-    """Kept nets that the router names in a violation against a routed net."""
-    routed = set(read(args.nets).split())
-    found = set()
-    for line in read(args.report).splitlines():
-        if line.strip().startswith("srcs:"):
-            names = re.findall(r"net:(\S+)", line)
-            if any(name in routed for name in names):
-                found |= {name for name in names if name not in routed and name not in ("VDD", "VSS")}
-    for name in sorted(found):
-        print(name)
 
 
 def clear_fill(args):
@@ -290,119 +233,6 @@ def clear_fill(args):
     print(f"def_routing: {len(clear)} of {len(fills)} fill cells have no signal wire on M1 or M2")
 
 
-def via_shapes(lef_path):
-    """Metal rectangles of each via of the technology LEF, in DEF units."""
-    vias = {}
-    for name, body in re.findall(r"^VIA (\S+).*?\n(.*?)^END \1", read(lef_path), re.M | re.S):
-        shapes = []
-        layer = None
-        for line in body.splitlines():
-            words = line.replace(";", " ").split()
-            if words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif words[:1] == ["RECT"] and layer and layer.startswith("M"):
-                shapes.append((layer, *(round(float(value) * 1000) for value in words[1:5])))
-        vias[name] = shapes
-    return vias
-
-
-def metal_boxes(routes, vias):
-    """Rectangles of a net's special wiring, by metal layer."""
-    boxes = []
-    for route in routes:
-        words = route.replace("(", " ").replace(")", " ").split()
-        if len(words) == 5:
-            x, y = int(words[2]), int(words[3])
-            for layer, x1, y1, x2, y2 in vias.get(words[4], ()):
-                boxes.append((layer, x + x1, y + y1, x + x2, y + y2))
-        else:
-            layer, width = words[0], int(words[1])
-            x1, y1, e1, x2, y2, e2 = (int(word) for word in words[2:8])
-            half = width // 2
-            if y1 == y2:
-                boxes.append((layer, min(x1, x2) - (e1 if x1 <= x2 else e2), y1 - half,
-                              max(x1, x2) + (e2 if x1 <= x2 else e1), y1 + half))
-            else:
-                boxes.append((layer, x1 - half, min(y1, y2) - (e1 if y1 <= y2 else e2),
-                              x1 + half, max(y1, y2) + (e2 if y1 <= y2 else e1)))
-    return boxes
-
-
-def merged(boxes):
-    """A net's shapes merged into polygons, by metal layer."""
-    import klayout.db as db
-    regions = {}
-    for layer, x1, y1, x2, y2 in boxes:
-        regions.setdefault(layer, db.Region()).insert(db.Box(x1, y1, x2, y2))
-    for region in regions.values():
-        region.merge()
-    return regions
-
-
-def convex_corners(region):
-    points = []
-    for polygon in region.each():
-        hull = list(polygon.each_point_hull())
-        for index, point in enumerate(hull):
-            before, after = hull[index - 1], hull[(index + 1) % len(hull)]
-            # the hull runs clockwise, so a right turn is a convex corner
-            if (point.x - before.x) * (after.y - point.y) - (point.y - before.y) * (after.x - point.x) < 0:
-                points.append((point.x, point.y))
-    return points
-
-
-def corners(args):
-    """Kept nets with a convex corner diagonally next to one of a routed net.
-
-    The router keeps routed wires clear of the special wires of kept nets,
-    but it does not check corner spacing against them. A kept net with a
-    convex corner closer than the given distance to a convex corner of a
-    routed net on the same metal, with the gap between them outside both, is
-    named so that the next round routes it too.
-    """
-    import klayout.db as db
-    text = read(args.routed)
-    widths = layer_widths(args.lef)
-    vias = via_shapes(args.lef)
-    rules = rule_widths(text)
-    routed = set(read(args.nets).split())
-    step = 2000
-    grid = {}
-    for name, chunk in section(text, "NETS")[1]:
-        if "+ ROUTED" not in chunk:
-            continue
-        for layer, region in merged(metal_boxes(special_routes(name, chunk, widths, rules), vias)).items():
-            for x, y in convex_corners(region):
-                grid.setdefault((layer, x // step, y // step), []).append((x, y, region))
-    distance = args.distance
-    found = set()
-    for name, chunk in section(read(args.held), "SPECIALNETS")[1]:
-        if name in routed or name in ("VDD", "VSS") or "+ ROUTED" not in chunk:
-            continue
-        routes = [re.sub(r"^(\+ ROUTED|NEW) ", "", line.strip()).rstrip(" ;")
-                  for line in chunk.splitlines() if line.strip().startswith(("+ ROUTED", "NEW"))]
-        boxes = metal_boxes(routes, vias)
-        if not any(grid.get((layer, column, row))
-                   for layer, x1, y1, x2, y2 in boxes
-                   for column in range((x1 - distance) // step, (x2 + distance) // step + 1)
-                   for row in range((y1 - distance) // step, (y2 + distance) // step + 1)):
-            continue
-        for layer, region in merged(boxes).items():
-            for x, y in convex_corners(region):
-                for column in range((x - distance) // step, (x + distance) // step + 1):
-                    for row in range((y - distance) // step, (y + distance) // step + 1):
-                        for other_x, other_y, other in grid.get((layer, column, row), ()):
-                            dx, dy = abs(other_x - x), abs(other_y - y)
-                            if dx == 0 or dy == 0 or dx * dx + dy * dy >= distance * distance:
-                                continue
-                            middle = db.Region(db.Box((x + other_x) // 2 - 1, (y + other_y) // 2 - 1,
-                                                      (x + other_x) // 2 + 1, (y + other_y) // 2 + 1))
-                            if (middle & region).is_empty() and (middle & other).is_empty():
-                                found.add(name)
-    for name in sorted(found):
-        print(name)
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -411,10 +241,6 @@ def main():
     hold_parser.add_argument("--nets", required=True)
     hold_parser.add_argument("--lef", required=True)
     hold_parser.add_argument("--out", required=True)
-    hold_parser.add_argument("--release")
-    hold_parser.add_argument("--cell-lef", nargs="*", default=[])
-    hold_parser.add_argument("--margin", type=int, default=36)
-    hold_parser.add_argument("--scope", choices=("new", "all"), default="new")
     splice_parser = commands.add_parser("splice")
     splice_parser.add_argument("--def", dest="defin", required=True)
     splice_parser.add_argument("--routed", required=True)
@@ -425,17 +251,8 @@ def main():
     clear_parser.add_argument("--cell-lef", nargs="*", required=True)
     clear_parser.add_argument("--rail", type=int, default=18)
     clear_parser.add_argument("--out", required=True)
-    corners_parser = commands.add_parser("corners")
-    corners_parser.add_argument("--routed", required=True)
-    corners_parser.add_argument("--held", required=True)
-    corners_parser.add_argument("--nets", required=True)
-    corners_parser.add_argument("--lef", required=True)
-    corners_parser.add_argument("--distance", type=int, default=20)
-    blockers_parser = commands.add_parser("blockers")
-    blockers_parser.add_argument("--report", required=True)
-    blockers_parser.add_argument("--nets", required=True)
     args = parser.parse_args()
-    {"hold": hold, "splice": splice, "blockers": blockers, "clear": clear_fill, "corners": corners}[args.command](args)
+    {"hold": hold, "splice": splice, "clear": clear_fill}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -9,23 +9,130 @@ AXI4-Stream port, and software sets thresholds and reads histograms over AXI4-Li
 is one flat level, top `bseg`, implemented on ASAP7 with metal M1 to M7 only, at 900 MHz at
 the SS corner, with 11 SRAM macros.
 
+Release 1.1 bins the size histogram at offset 10 (131,072 bytes and more in bin 7, where
+release 1.0 had 8,192) and adds the read-only field REVISION to CONFIG bits 15:8. The change
+was made as an ECO on release 1.0's final database (specification, Release 1.1:
+size-histogram ECO). Release 1.0's RTL, testbench, constraints and flow scripts are unchanged,
+and `make` still rebuilds its database.
+
 ![Floorplan of the final database](doc/bseg_layout.png)
 
-The picture is drawn by `make picture` from the final database of run F10, release 1.0: the
+The picture is drawn by `make picture` from the final database of release 1.1 (run E1): the
 four flow-state macros (blue), the two pairs of burst-list macros (orange) and the three histogram macros
 (purple), the placed logic over the rows, the northeast keep-out, the pin edges by interface
 and the M6 and M7 straps.
 
 ## Targets and measured results
 
-Figures come from run F10 (record `runs/f10_release.rst`), the release run of release 1.0 at
-commit `2d37df7`: `make signoff THREADS=8 RECORD=--record` in a fresh clone with an empty
-build folder, then `signoff run signoff/bseg.toml --release`, both passing (QUEUE_DEPTH 16).
-Run F11 (record `runs/f11_clean_run.rst`) repeated both at commit `1b1094c`, with `make formal`
-among the own checks, and rebuilt the same routed, ECO and final databases byte for byte, so
-every figure below holds for it too.
-Timing rests on the abstract SRAM models, so slack into and out of the macros is an estimate,
-and so is the macro power.
+Figures of release 1.1 come from run E1 (record `runs/e1_size_bins_eco.rst`): the ECO stages
+of `make` at commit `6ebe46d` on the build folder of run F11 (release 1.0 at commit `1b1094c`,
+whose databases equal F10's byte for byte), then `signoff run signoff/bseg_size_bins.toml
+--record` on 8 threads. Release 1.1 has not yet been built from an empty build folder (see
+Open). Timing rests on the abstract SRAM models, so slack into and out of the macros is an
+estimate, and so is the macro power.
+
+| target | required | measured (run E1, release 1.1) |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 groups pass; `routing` and `drc` fail on the corner-spacing misses below, and `record` has no row yet (all three in `signoff/pending`) |
+| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +15.3 ps (`func`), +5,510.8 ps (`shift`, 10 ns) |
+| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.5 ps at FF, +13.6 ps at TT, +18.4 ps at SS |
+| clock skew, port skew, clock slew | sign-off bars | 72.3 ps at the registers, 27.5 ps at the port registers, 39.5 ps |
+| sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run of the patched design) |
+| placed cells | about 50,000 (limit 100,000) | 49,783 (no fill, decap or tap) |
+| utilization | 53% at the outline | 52.99% of the core from the scan netlist, as release 1.0 |
+| outline, keep-out, pin edges | fixed at RTL freeze | unchanged: floorplan check passes on the ECO's final database, frozen outline, pins and pin order pass |
+| SLVT share | at most 32% of cells | 546 of 49,783 (1.1%) |
+| coverage | 90% of lines and branches | 100% lines, 98.6% branches (patched design) |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (patched design) |
+| static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 83.9 mW at TT) |
+| grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% |
+| routing | no router, antenna or DRC violation beyond a stock block's | missed: 11 corner-spacing misses on M3 between changed and held wires (router check), 9 of them as M3.S.6 in the deck's windows (104 of 520); 0 shorts, 0 opens; the kit states no antenna rules |
+| LVS (metal traced to cell pins) | no open or short | 0 opens, 0 shorts |
+| layers | M1 to M7 only | GDS layer audit: none on M8, M9 or their vias |
+| scan | 8 chains, balanced within a domain | 5 x 1,383 and 2 x 1,382 flops on `core_clk`, 401 on `axi_clk`, as release 1.0; shift simulation passes on all 8 |
+| four-state reset check on the final netlist | no control output unknown | passes: 4,040 checks over 408 cycles |
+| equivalence with the resynthesized patched RTL | proved | 10,084 registers, 173 outputs and 1,200 macro inputs proved equal |
+| ECO: cells moved | 0 | 0 |
+| ECO: cells added | at most 100 | 92 |
+| ECO: cells removed | at most 100 | 58 |
+| ECO: nets rerouted | at most 1,000 (about 2% of the nets) | 246 |
+| histogram pending-carry count | never wraps | proved for all 192 bins on release 1.0's RTL (`make formal`, runs M8 and M9); the ECO changes only the size bin's address, which the proof leaves free (design review, E6) |
+
+## What is closed and what is open
+
+**Status: release 1.1 is not signed off. Release 1.0 (commit `2d37df7`, runs F10 and F11)
+stays signed off. Release 1.1's ECO design passes every check but two in run E1: routing and
+DRC fail on 11 corner-spacing misses on M3 where a changed wire meets a held one, and the
+sign-off record has no row for it yet. All three stand in `signoff/pending`, so `make signoff`
+fails. Release 1.1 has not been built from an empty build folder, and its release run has not
+been made.**
+
+Closed:
+
+- The size-histogram ECO (run E1). The patched RTL is resynthesized by release 1.0's script,
+  the fan-in cones of the seven changed registers are copied into release 1.0's final
+  database (92 cells added, reusing 22 equal cells already there), 58 dead gates are swept, and
+  no cell of the release moves. Only the 188 nets whose pins changed are routed again (246 by
+  sign-off's count). Equivalence with the resynthesized netlist, the frozen table (ports, pins,
+  pin order, outline, clock tree, placement), the four ECO targets, timing in both modes at
+  SS, TT and FF, LVS, IR drop and power pass, and so do the own checks on the ECO's final
+  database (floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks,
+  GDS layer audit).
+- The patched bench: the model bins at offset 10, every CONFIG read checks REVISION, and the new
+  `size_bins` run covers the edges 2,047/2,048 and 131,071/131,072 bytes, a 9,000-byte burst in
+  bin 3 and CONFIG after each reset. It fails on release 1.0's RTL (217 errors). Coverage and
+  mutants of the patched design pass.
+- The design review of the change (rows E1 to E7 of the design review): the interface
+  document and release 1.0's bench were the faults found, and both are fixed.
+- The trimmed extraction rules (run X1): OpenRCX reads them correctly on the seven-metal
+  database, and misreads the kit's ten-layer file on M3 to M6, so sign-off's wire
+  capacitance is 4.4% low and its setup about 6 ps optimistic. `flow/trim_stack.py` is not at
+  fault. The specification (Seven-metal stack) gives the mechanism.
+- Mutant 0 of the second draw (run M9): with its flush order the pending-carry bound fails on
+  the proof bench, on a close schedule that needs more closes and reads than the ports give.
+  `make formal` keeps that as two expected counterexamples.
+- The integration notes show, by a diff of the two abstract LEFs, that the outline, pins and
+  obstructions are unchanged, and list the Liberty arcs that moved.
+- CI runs the patched design's lock, design and bench checks beside release 1.0's; it passed
+  at commit `872240e`.
+
+Open:
+
+- Corner spacing of the partial route. The scratch router keeps changed wires clear of the
+  held ones for shorts, spacing and end-of-line rules, but not for corner spacing, so 11
+  corners on M3 are closer than 20 nm (run E1). Routing the held nets at those corners too
+  moved the misses in every round, and routing every net again gave more misses on M2 to M4,
+  22 wires missing from the GDS and 41,049 nets rerouted. Neither was taken. Run F7's 206
+  shorts had another cause: its held wires stayed regular wiring of nets marked special, which
+  the router does not see at all.
+- The sign-off record (`runs/signoff.csv`) has no row for `bseg_size_bins`, because the run
+  with `--record` was made on the whole-route database and its row was not kept.
+- Release 1.1 has not been built by `make signoff` from an empty build folder, so the release
+  run of `signoff/bseg_size_bins.toml` has not been made either. The figures above come from
+  the ECO stages run in the build folder of run F11, and the sign-off run on the partial route
+  was made before the route stage reached its final scripts (record of run E1).
+- The pending-carry proofs of `make formal` read release 1.0's RTL. They were not run on the
+  patched RTL, whose change they leave free (design review, E6).
+- Mutant 0 of the second draw still survives. Its flush order breaks the pending-carry bound
+  on the proof bench, and the ports cannot give that schedule by our count of queue room (43
+  waiting packets needed, about 41 possible), a margin of 2 or 3 packets that no tool has
+  proved (run M9).
+- Sign-off extracts with the kit's rules file, which reads 4.4% low on this stack (run X1), so
+  its setup slack is about 6 ps optimistic. With the flow's rules release 1.0's database still
+  has +10.5 ps of setup at SS.
+- The sign-off DRC deck runs on a draw of 104 of the die's 520 windows in every run, so the
+  whole die has not been shown clean (records of runs F10, F11 and E1).
+- The hand-off views have one SPEF, since the kit's extraction rules have one RC corner and
+  sign-off times all three corners on one extraction, and Liberty for the `func` mode only
+  (integration notes, Hand-off views).
+
+## History: release 1.0
+
+Release 1.0 is commit `2d37df7` (run F10, record `runs/f10_release.rst`): `make signoff
+THREADS=8 RECORD=--record` in a fresh clone with an empty build folder, then `signoff run
+signoff/bseg.toml --release`, both passing (QUEUE_DEPTH 16). Run F11 repeated both at commit
+`1b1094c`, with `make formal` among the own checks, and rebuilt the same databases byte for
+byte. Its figures, which the ECO of release 1.1 starts from:
 
 | target | required | measured (run F10 at `2d37df7`, the same in F11 at `1b1094c`) |
 |---|---|---|
@@ -56,62 +163,8 @@ electrical group holds every pin, clock pins included, to the Liberty limit. The
 each class, with where their time goes, are in the record of run F8, whose databases are the
 same, byte for byte, as F10's.
 
-## What is closed and what is open
-
-**Status: signed off. Release 1.0 is commit `2d37df7` (run F10). Run F11 at commit `1b1094c`,
-with the same RTL, constraints and flow scripts, gave SIGNOFF PASS in `make signoff` from an empty
-build folder and in the release run, with every own check passing, the histogram proofs
-included, and `signoff/pending` is empty.**
-
-Closed:
-
-- Run F11 built every stage again from an empty build folder in a fresh clone at commit
-  `1b1094c` and gave SIGNOFF PASS, and every own check passed, `make formal` among them (89
-  proof tasks passed and the 7 deliberately false twins failed). Its databases equal F10's.
-- Run F10 built every stage from an empty build folder in a fresh clone and gave SIGNOFF PASS
-  in both modes (`func` and `shift`) at SS, TT and FF, the die-area goal of the outline
-  included. The project's own checks passed on its final database: floorplan and scan targets,
-  the four-state reset check and the scan shift simulation on the final netlist, the SLVT
-  share, the grid track table, the clock report and the GDS layer audit. The release run on
-  the same database passed the release bars (28 groups).
-- The four-state reset miss of runs F3 and F4 (`scan_out[4]`) is cured at its cause: every scan
-  chain ends on a flop whose synchronous reset takes priority over a clock enable, so it holds
-  its reset value while the block is idle (runs F5, F7, F8 and F10).
-- The ECO stage no longer overflows in its incremental global route. On a routed database the
-  global router counted every net twice, once by its wires and once by its guides; the round
-  now removes the wires before the router starts (runs F6, F8 and F10).
-- Surviving mutants of the second draw: 102 is caught by the new `high_word` bench run, and 28
-  and 101 are proved invisible at the ports by `make formal` (run M5).
-- The two-bit pending-carry count of every histogram bin is proved never to wrap, and never to
-  hold more than two carries, with both record slots closing in every cycle (runs M7 and M8,
-  `make formal`: 29 proof tasks for each of the three histograms pass and every deliberately
-  false twin fails). Row `formal_histogram` of `signoff/pending` is removed.
-- Hand-off views are built by `make views` from the final database, and the integration notes
-  carry the figures of run F10.
-
-Open:
-
-- Mutant 0 of the second draw survives. It turns the flush order of the pending carries into
-  plain lowest-first, which shows only when a count wraps, and a cycle model wrapped it only
-  with two closes a cycle for about 90 cycles, which the ports do not give (run M5). The proof
-  of runs M7 and M8 covers the design's order, not the mutant's.
-- The ECO round routes the whole design again. Routing only the touched nets was tried (run
-  F6): the detailed router reroutes every regular net of a database that another session
-  routed, and with the other nets held as special nets it routed new wires over theirs (206
-  shorts in run F7's LVS). That is written in `flow/eco.tcl`.
-- The sign-off DRC deck runs on a draw of 104 of the die's 520 windows in every run. On the
-  release database the default draw and six more (seeds 2 to 7) passed; their overlap was not
-  measured, so the whole die has not been shown clean (records of runs F10 and F11).
-- The flow's trimmed extraction rules give 4.6% more wire capacitance than the kit's file on
-  the same layout, although every table in them is the kit's (specification, Seven-metal
-  stack). The flow's own timing and the hand-off SPEF are therefore a little pessimistic for
-  setup against sign-off's, and the hand-off views read hold 3 ps better than sign-off.
-- The hand-off views have one SPEF, since the kit's extraction rules have one RC corner and
-  sign-off times all three corners on one extraction, and Liberty for the `func` mode only
-  (integration notes, Hand-off views).
-
-RTL freeze was declared at commit `8b27d82` (see the specification, RTL freeze), and the RTL
-has not changed since. The outline was fixed from its scan netlist: die 257.634 x 198.180 um
+RTL freeze was declared at commit `8b27d82` (see the specification, RTL freeze), and release
+1.0's RTL has not changed since. Release 1.1's change is a patch in `eco/size_bins/`. The outline was fixed from its scan netlist: die 257.634 x 198.180 um
 (51,057.9 um2), core 255.474 x 196.020 um.
 
 ## Using the repository
@@ -126,28 +179,32 @@ Test command (what CI runs):
     make ci
 
 This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants` and the
-four-state reset check with its self-test, beside the flow from synthesis through placement
-with the floorplan and scan target check, then `signoff run --early` on the placed database.
-It took 22 minutes 10 seconds here through `.ci/run` with an empty `HOME` and `THREADS=4` at
-commit `c057760`, beside a full `make signoff` on eight threads and the proofs on six (16 minutes
-32 seconds at `6337808` beside one proof job).
+four-state reset check with its self-test, and `signoff run signoff/bseg_size_bins.toml --only
+lock,design,bench` on the patched design of release 1.1, beside the flow from synthesis through
+placement with the floorplan and scan target check, then `signoff run --early` on the placed
+database. It took 22 minutes 33 seconds here through `.ci/run` with an empty `HOME` and
+`THREADS=4` at commit `872240e`, beside an eight-thread routing job.
 
-`make signoff` builds everything from a clean checkout to GDS and the hand-off views, runs
-the whole sign-off and then the project's own checks (floorplan and scan targets, four-state
-reset check and scan shift simulation on the final netlist, SLVT share, GDS layer audit, and
-`make formal`), and
-fails on anything short of SIGNOFF PASS. `make signoff RECORD=--record` also renews
-`runs/signoff.csv`. The stages are `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`,
-`route`, `eco`, `finish`, `gds` and `views`, each with its database under `build/flow/`; a
-stage is redone when the content of its inputs changes. `THREADS` (default 8) pins the thread
+`make signoff` builds everything from a clean checkout to GDS and the hand-off views, release
+1.0 and the ECO of release 1.1, runs the whole sign-off of both configurations side by side and
+the project's own checks on both final databases (floorplan and scan targets, four-state reset
+check and scan shift simulation on the final netlist, SLVT share, GDS layer audit, and `make
+formal`), and fails on anything short of SIGNOFF PASS. `make signoff RECORD=--record` also
+renews `runs/signoff.csv`. The stages of release 1.0 are `synth`, `scan`, `floorplan`, `pdn`,
+`place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, each with its database under
+`build/flow/`. The ECO's stages (sources, synthesis, cones, patch, route, database, finish, GDS
+and views, `make eco_views`) follow under `build/flow/size_bins/`, from release 1.0's final
+database and the patches in `eco/size_bins/`. A stage is redone when the content of its inputs
+changes. `THREADS` (default 8) pins the thread
 count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
 a link to a scratch folder before the first run if the checkout is small. `make formal` runs
-the SymbiYosys proofs of the histogram and collector properties and their false twins, 27
-minutes with `-j 6` (run M8). After `make signoff`,
+the SymbiYosys proofs of the histogram and collector properties, their false twins and the two
+tasks with mutant 0's flush order, 39 minutes with `-j 4` beside other work (run M9). After `make signoff`,
 `make paths` writes the worst path of each class and the worst slack of each port group at SS
 and FF on the sign-off run's parasitics and constraints (`build/signoff/flow/paths_*.txt`).
 
-Hand-off views (`make views`), all in `build/flow/views/`: `bseg.gds`, `bseg.odb`, `bseg.v`
+Hand-off views of release 1.1 (`make eco_views`) are in `build/flow/size_bins/views/`, and those
+of release 1.0 (`make views`) in `build/flow/views/`, each with `bseg.gds`, `bseg.odb`, `bseg.v`
 and `bseg.spef` copied from the final stage, `bseg_func.sdc` and `bseg_shift.sdc`, the abstract
 `bseg.lef`, and `bseg_SS.lib`, `bseg_TT.lib` and `bseg_FF.lib` for the `func` mode. The
 integration notes describe them and what they leave out. The stack-trimming script is
@@ -166,6 +223,7 @@ integration notes describe them and what they leave out. The stack-trimming scri
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
 | `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, path report, GDS layers, layout picture, integration tables |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `eco/size_bins/` | the ECO of release 1.1: RTL and bench patches, the patched design's description, cone, patch, route and report scripts |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, records and the sign-off record `signoff.csv` |
