@@ -454,53 +454,37 @@ copy of the ECO's LEF with one strap 0.1 um wider fails the same comparison.
 ``scripts/liberty_diff.py`` lists the timing tables of the Liberty models
 that moved between the releases.
 
-The ECO routes every net of the block again (specification, Release 1.1:
-size-histogram ECO), so port timing moved on most interfaces, although no
-port register, clock tree cell or input buffer moved. The cell area of the
-models grows from 27,301.3 to 27,309.0 um2. At SS, 717 of the 1,174 tables
-moved by more than 1 ps (673 at TT, 644 at FF). The largest moves at SS, by
-interface and kind of arc, all from run E1:
+Only the changed nets were routed again, so few arcs moved. At SS 47 of the
+1,174 tables moved by more than 1 ps (16 at TT, 5 at FF), all on the AXI4-Lite
+and scan ports, by at most 4.0 ps. The cell area of the models grows from
+27,301.3 to 27,309.0 um2. These figures compare the views of release 1.0 with
+views written from the first database of run E1, which has the patch and the
+route of release 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 18 38
+   :widths: 24 24 22 30
 
    * - Ports
      - Arc
      - Change at SS (ps)
      - Largest
-   * - ``col_req_*``, ``col_tready``
-     - setup, hold
-     - -69.0 to +69.4
-     - ``col_req_flow[1]`` setup +69.4, hold -69.0 (rise)
-   * - ``col_t*``
+   * - ``axil_*``
      - clock to output
-     - -0.2 to +19.7
+     - -1.0 to +4.0
+     - ``axil_rdata[0]`` +4.0, ``axil_rdata[26]`` +3.6
+   * - ``axil_*``
+     - setup, hold
+     - -2.0 to +2.1
      -
-   * - ``axil_*``
-     - setup, hold
-     - -31.2 to +31.5
-     - ``axil_araddr[3]`` setup +31.5
-   * - ``axil_*``
+   * - ``scan_out[7]``
      - clock to output
-     - -31.1 to +25.6
-     - ``axil_rdata[24]`` -31.1, ``axil_rdata[17]`` +25.6
-   * - ``md_*``
-     - setup, hold
-     - -13.8 to +13.9
-     - setup better, hold worse by the same amount
-   * - ``scan_*``
-     - all
-     - -9.9 to +28.0
-     - ``scan_out[1]`` clock to output +28.0
-   * - ``core_clk``
-     - clock tree path
-     - 0 to +7.1
-     - insertion delay
+     - up to +1.1
+     -
 
-Every port still meets its budget in the ECO's sign-off run. The models of
-release 1.1 also carry ``pg_pin`` groups for ``VDD`` and ``VSS``, because its
-database was read back from DEF with its supply nets.
+The ``md_*`` and ``col_*`` arcs and the clock tree paths move by less than
+1 ps. The models of release 1.1 also carry ``pg_pin`` groups for ``VDD`` and
+``VSS``, because its database was read back from DEF with its supply nets.
 
 Estimates
 ---------

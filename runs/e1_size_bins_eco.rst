@@ -205,14 +205,50 @@ that single partial round, and the misses stand in ``signoff/pending`` with
 their cause. The attempts with more rounds, the marked corners and the whole
 route are in the history of the flow (commits ``b3fe381`` and ``793dc83``).
 
+Rebuilding with the final scripts
+---------------------------------
+
+The route stage was then rebuilt by ``make`` with the final scripts, and gave
+the same route (the router's violations ran 804, 81, 79, 5, 5, 0 as before)
+and the same flow timing (``core_clk`` setup +10.1 ps, hold +6.9 ps). A
+sign-off run on that database (stopped after 8 minutes) failed LVS on 25 M2
+wires of the database missing from the GDS, as the whole route had with 22,
+while the first database of attempt 2 had none. The one difference between
+the two was the ECO database stage, which by then extracted the design and
+saved the database afterwards for the slew repair. It now saves the
+database before the extraction, and again only if a cell was swapped, which
+for the partial route it was not.
+
+The rebuilt database then passed the groups run again, with the same
+figures as the first database of attempt 2 (the goals group stops only on the
+bench figure, which a run without the bench does not measure):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 128 s
+   PASS  electrical   13 of 13 items passed, 175 s
+   PASS  slack        42 of 42 items passed, 178 s
+   PASS  frozen       7 of 7 items passed, 182 s
+   PASS  lvs          7 of 7 items passed, 251 s
+   ERROR goals        6 of 7 items passed, 0 s
+           error bench_packets_per_kilocycle: this run measured no figure bench_packets_per_kilocycle; ...
+   figures: ... setup_slack_ns=0.015266 hold_slack_ns=0.00648
+   cells_added 92, cells_removed 58, cells_moved 0, nets_rerouted 246
+
+The own checks passed on it: the floorplan and scan target check (54 lines),
+the four-state reset check (4,040 checks over 408 cycles), the scan shift
+simulation of all 8 chains, the SLVT share (546 of 49,783 cells, 1.1%), the
+grid tracks (M6 14.1%, M7 6.3%) and the GDS layer audit.
+
 What was not done
 -----------------
 
 - Release 1.1 was not built by ``make signoff`` from an empty build folder,
   and its release run was not made. The ECO stages ran in the build folder of
   run F11.
-- The database of the final route stage was rebuilt by ``make`` with the
-  final scripts after the sign-off runs above. The sign-off figures of the
-  partial route come from the first run on the same patch and route.
+- The whole sign-off of the final database was not repeated. Its DRC,
+  routing, IR, power, mutants, coverage and bench figures come from the run
+  on the first database of attempt 2, which has the same patch and route.
 - The corner-spacing misses were not repaired, and the whole route's extra
-  misses and missing GDS wires were not diagnosed.
+  misses were not diagnosed. Why a database saved after extraction loses
+  wires in the GDS was not traced.

@@ -8,6 +8,7 @@ read_def $::env(ROUTED_DEF)
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
 
 # Slew repair by threshold flavor. The drivers of nets over the slew limit
 # at SS take the SLVT flavor of the same cell, which has the same footprint
@@ -48,4 +49,8 @@ puts "load: [llength $swapped] drivers to SLVT: $swapped"
 if {[sta::max_slew_violation_count] > 0} {
   error "[sta::max_slew_violation_count] slew violations left after the flavor swap"
 }
-save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
+# A database saved after extraction lost wires in the GDS (run E1), so it is
+# saved again only when a cell was swapped.
+if {[llength $swapped]} {
+  save_checkpoint $::env(OUT_DIR)/$::env(DESIGN_NAME).odb
+}

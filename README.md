@@ -25,11 +25,13 @@ and the M6 and M7 straps.
 ## Targets and measured results
 
 Figures of release 1.1 come from run E1 (record `runs/e1_size_bins_eco.rst`): the ECO stages
-of `make` at commit `6ebe46d` on the build folder of run F11 (release 1.0 at commit `1b1094c`,
-whose databases equal F10's byte for byte), then `signoff run signoff/bseg_size_bins.toml
---record` on 8 threads. Release 1.1 has not yet been built from an empty build folder (see
-Open). Timing rests on the abstract SRAM models, so slack into and out of the macros is an
-estimate, and so is the macro power.
+of `make` on the build folder of run F11 (release 1.0 at commit `1b1094c`, whose databases equal
+F10's byte for byte), the whole `signoff run signoff/bseg_size_bins.toml` on 8 threads on the
+first database of the partial route, and, on the final database that `make` rebuilt with the
+scripts of the landing commit and the same route, the groups LVS, frozen, goals, equivalence,
+electrical, slack, placement and grid again, with the same figures. Release 1.1 has not yet
+been built from an empty build folder (see Open). Timing rests on the abstract SRAM models, so
+slack into and out of the macros is an estimate, and so is the macro power.
 
 | target | required | measured (run E1, release 1.1) |
 |---|---|---|
@@ -106,11 +108,17 @@ Open:
   shorts had another cause: its held wires stayed regular wiring of nets marked special, which
   the router does not see at all.
 - The sign-off record (`runs/signoff.csv`) has no row for `bseg_size_bins`, because the run
-  with `--record` was made on the whole-route database and its row was not kept.
+  with `--record` was made on the whole-route database and its row was not kept, so the
+  `record` group of the ECO fails (row in `signoff/pending`).
 - Release 1.1 has not been built by `make signoff` from an empty build folder, so the release
   run of `signoff/bseg_size_bins.toml` has not been made either. The figures above come from
-  the ECO stages run in the build folder of run F11, and the sign-off run on the partial route
-  was made before the route stage reached its final scripts (record of run E1).
+  the ECO stages run in the build folder of run F11. The whole sign-off ran on the first
+  database of the partial route; the final database, rebuilt by `make` with the final scripts
+  and the same route, was judged again only in the groups LVS, frozen, goals, equivalence,
+  electrical, slack, placement and grid (record of run E1).
+- A database saved after the flow's extraction lost M2 wires in the GDS (25 wires, found by
+  sign-off's LVS). The ECO database stage therefore saves before it extracts; the cause was
+  not traced.
 - The pending-carry proofs of `make formal` read release 1.0's RTL. They were not run on the
   patched RTL, whose change they leave free (design review, E6).
 - Mutant 0 of the second draw still survives. Its flush order breaks the pending-carry bound
