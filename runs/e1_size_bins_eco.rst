@@ -237,7 +237,7 @@ bench figure, which a run without the bench does not measure):
 
 The own checks passed on it: the floorplan and scan target check (54 lines),
 the four-state reset check (4,040 checks over 408 cycles), the scan shift
-simulation of all 8 chains, the SLVT share (546 of 49,783 cells, 1.1%), the
+simulation of all 8 chains, the SLVT share (545 of 49,783 cells, 1.1%), the
 grid tracks (M6 14.1%, M7 6.3%) and the GDS layer audit.
 
 What was not done

@@ -43,7 +43,7 @@ slack into and out of the macros is an estimate, and so is the macro power.
 | placed cells | about 50,000 (limit 100,000) | 49,783 (no fill, decap or tap) |
 | utilization | 53% at the outline | 52.99% of the core from the scan netlist, as release 1.0 |
 | outline, keep-out, pin edges | fixed at RTL freeze | unchanged: floorplan check passes on the ECO's final database, frozen outline, pins and pin order pass |
-| SLVT share | at most 32% of cells | 546 of 49,783 (1.1%) |
+| SLVT share | at most 32% of cells | 545 of 49,783 (1.1%) |
 | coverage | 90% of lines and branches | 100% lines, 98.6% branches (patched design) |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (patched design) |
 | static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 83.9 mW at TT) |
