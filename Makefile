@@ -215,7 +215,7 @@ $(ECO_PATCH): $(ECO_BUILD)/patch/inputs.sha256
 # their wires as fixed shapes, and the routed nets are spliced back into the
 # patched DEF. The router does not check corner spacing against special
 # wires, so the result can break that rule where a routed wire meets a kept
-# one (run E1).
+# one (run E1), which the next stage repairs.
 ECO_ROUTE_ITERATIONS := 16
 ECO_ROUTED_DEF := $(ECO_BUILD)/route/$(DESIGN_NAME).def
 $(eval $(call digest,$(ECO_NAME)/route,eco/$(ECO_NAME)/route.tcl eco/$(ECO_NAME)/def_routing.py flow/common.tcl $(ECO_PATCH),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS),$(ECO_PATCH)))
@@ -228,10 +228,23 @@ $(ECO_ROUTED_DEF): $(ECO_BUILD)/route/inputs.sha256
 	python3 eco/$(ECO_NAME)/def_routing.py splice --def $(ECO_BUILD)/patch/$(DESIGN_NAME).def \
 	  --routed $(@D)/routed.def --out $@
 
-# the ECO database from the routed DEF
+# A routed line end can stop 2 nm short of a kept one on the next track,
+# which breaks corner spacing (run E1). The router's checker lists those
+# corners on the spliced DEF, and each routed end is run on 9 nm past the
+# kept one, so that the two lie side by side at the normal spacing (run E2).
+ECO_REPAIRED_DEF := $(ECO_BUILD)/corners/$(DESIGN_NAME).def
+$(eval $(call digest,$(ECO_NAME)/corners,eco/$(ECO_NAME)/markers.tcl eco/$(ECO_NAME)/line_ends.py eco/$(ECO_NAME)/def_routing.py flow/common.tcl $(ECO_ROUTED_DEF),,$(ECO_ROUTED_DEF)))
+$(ECO_REPAIRED_DEF): $(ECO_BUILD)/corners/inputs.sha256
+	OUT_DIR=$(CURDIR)/$(@D) MARKER_DEF=$(CURDIR)/$(ECO_ROUTED_DEF) $(OPENROAD) eco/$(ECO_NAME)/markers.tcl > $(@D)/markers.log 2>&1 \
+	  || { tail -20 $(@D)/markers.log; exit 1; }
+	python3 eco/$(ECO_NAME)/line_ends.py --def $(ECO_ROUTED_DEF) --nets $(ECO_BUILD)/patch/routed_nets.txt \
+	  --markers $(@D)/markers.rpt --lef $(TECH_VIEWS) --out $@ > $(@D)/line_ends.log || { cat $(@D)/line_ends.log; exit 1; }
+	@tail -1 $(@D)/line_ends.log
+
+# the ECO database from the repaired DEF
 ECO_ODB_SIZE_BINS := $(ECO_BUILD)/eco/$(DESIGN_NAME).odb
-$(eval $(call digest,$(ECO_NAME)/eco,eco/$(ECO_NAME)/load.tcl $(COMMON) $(ECO_ROUTED_DEF),,$(ECO_ROUTED_DEF)))
-$(ECO_ODB_SIZE_BINS): export ROUTED_DEF := $(ECO_ROUTED_DEF)
+$(eval $(call digest,$(ECO_NAME)/eco,eco/$(ECO_NAME)/load.tcl $(COMMON) $(ECO_REPAIRED_DEF),,$(ECO_REPAIRED_DEF)))
+$(ECO_ODB_SIZE_BINS): export ROUTED_DEF := $(ECO_REPAIRED_DEF)
 $(ECO_ODB_SIZE_BINS): $(ECO_BUILD)/eco/inputs.sha256
 	$(call openroad_stage,eco/$(ECO_NAME)/load.tcl,$(@D)/load.log)
 
