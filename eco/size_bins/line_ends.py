@@ -104,9 +104,15 @@ def corners(args):
             start, end = by2 - widths[layer] // 2, y2 + args.overlap
         else:
             start, end = by1 + widths[layer] // 2, y1 - args.overlap
-        points = f"( {center} {start} 0 ) ( {center} {end} 0 )" if vertical else f"( {start} {center} 0 ) ( {end} {center} 0 )"
+        # a patch rectangle, as the router writes its own: the GDS lost these
+        # patches when they were written as paths (run E2)
+        low, high, half = min(start, end), max(start, end), widths[layer] // 2
+        if vertical:
+            patch = f"( {center} {low} ) RECT ( {-half} 0 {half} {high - low} )"
+        else:
+            patch = f"( {low} {center} ) RECT ( 0 {-half} {high - low} {half} )"
         chunk = nets[position][1].rstrip().rstrip(";").rstrip()
-        nets[position] = (nets[position][0], f"{chunk}\n      NEW {layer} {points} ;")
+        nets[position] = (nets[position][0], f"{chunk}\n      NEW {layer} {patch} ;")
         extended += 1
         print(f"line_ends: {name} on {layer} runs on to {end / 1000:.3f} past the corner at {box[0]} {box[1]}")
     with open(args.out, "w") as handle:
