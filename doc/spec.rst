@@ -909,9 +909,13 @@ before, so bit 8 is the only bit of CONFIG that moves.
      - Routes the nets whose pins changed in a scratch session from DEF, with
        every other net made special, and splices the routed nets into the
        patched DEF.
+   * - corners
+     - ``eco/size_bins/markers.tcl``, ``eco/size_bins/line_ends.py``
+     - Lists the router's markers on the spliced DEF and lengthens each
+       routed line end that stops at a corner of a held wire.
    * - database, finish
      - ``eco/size_bins/load.tcl``, ``flow/finish.tcl``
-     - ECO database from the spliced DEF, then fill, netlist, SPEF and
+     - ECO database from the repaired DEF, then fill, netlist, SPEF and
        reports, as for release 1.0. GDS and hand-off views follow.
 
 A cone cell is not copied where the database already holds a cell of the same
@@ -929,11 +933,20 @@ routed wires clear of special wiring for shorts, spacing and end-of-line
 rules, but it does not check corner spacing against it. In run E1 the 188
 changed nets routed clean in the scratch session and sign-off then found 11
 corner-spacing misses on M3 against held wires (9 of them in the DRC deck's
-windows). Routing the held nets at such corners too moved the misses to other
-held wires in each round, and routing every net again gave corner-spacing
-misses on M2 to M4 across the die and wires missing from the GDS. The release
-1.1 database is therefore the partial route, and its corner-spacing misses
-stand in ``signoff/pending``.
+windows). Each was the same case: a routed M3 line end on a VIA34 pad stopped
+2 nm short of a held line end on a VIA23 pad on the next track, 18 nm to the
+side, so the corners stood 18.1 nm apart where 20 nm is the rule. Routing the
+held nets at such corners too moved the misses to other held wires in each
+round, and routing every net again gave misses on M2 to M4 across the die.
+
+The corners stage therefore repairs the spliced DEF by geometry. The router's
+checker lists the corner markers that name a routed net, and the routed line
+end at each is lengthened by a patch rectangle on its own track until it runs
+9 nm past the held end. The two ends then lie side by side at the normal
+spacing of 18 nm, which no corner rule covers. On run E2's route the
+router's checker lists none of the 11 corners after the repair and no new
+marker. A held wire is never touched, so the count of rerouted nets does not
+change.
 
 The ECO has its own sign-off configuration, ``signoff/bseg_size_bins.toml``,
 with release 1.0's limits. It points at the patched RTL and bench, takes the
