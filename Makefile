@@ -14,7 +14,7 @@ export SDC_SHIFT := $(CURDIR)/constraints/bseg_shift.sdc
 export PLACE_DENSITY
 export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB
 
-.PHONY: eco_sources eco_synth eco_views ci_size_bins verify_size_bins all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal paths clean FORCE
+.PHONY: formal_size_bins eco_sources eco_synth eco_views ci_size_bins verify_size_bins all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal paths clean FORCE
 all: views
 
 # Each stage depends on a digest of its inputs' content, rewritten only when
@@ -347,6 +347,23 @@ formal-proof-%: $(HISTOGRAM_SBY)
 formal-false-%: $(HISTOGRAM_SBY)
 	@cd formal && sby -f -d $(abspath $(FORMAL_DIR))/$* $(call sby_file,$*) $* > $(abspath $(FORMAL_DIR))/$*.log 2>&1; \
 	  status=$$?; grep -h 'DONE\|failed assertion' $(abspath $(FORMAL_DIR))/$*.log | sed 's/^SBY *[0-9:]* //'; \
+	  [ $$status -eq 2 ] || { echo "$*: sby status $$status, a counterexample was expected"; exit 1; }
+
+# the histogram proofs and their false twins again on the patched RTL of the
+# ECO, whose change the proofs leave free
+FORMAL_ECO_DIR ?= build/formal_$(ECO_NAME)
+ECO_HISTOGRAM_SBY := $(FORMAL_ECO_DIR)/histogram_carry.sby
+formal_$(ECO_NAME): $(addprefix formal-eco-proof-,$(HISTOGRAM_TASKS)) $(addprefix formal-eco-false-,$(filter-out false_ring,$(FALSE_TASKS)))
+$(ECO_HISTOGRAM_SBY): $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D)
+	python3 formal/histogram_tasks.py --rtl $(abspath $(ECO_SRC)/rtl) > $@
+formal-eco-proof-%: $(ECO_HISTOGRAM_SBY)
+	@cd formal && sby -f -d $(abspath $(FORMAL_ECO_DIR))/$* $(abspath $(ECO_HISTOGRAM_SBY)) $* > $(abspath $(FORMAL_ECO_DIR))/$*.log 2>&1; \
+	  status=$$?; grep -h 'DONE\|Elapsed clock' $(abspath $(FORMAL_ECO_DIR))/$*.log | sed 's/^SBY *[0-9:]* //'; \
+	  [ $$status -eq 0 ] || { echo "$*: sby status $$status, a proof was expected"; exit 1; }
+formal-eco-false-%: $(ECO_HISTOGRAM_SBY)
+	@cd formal && sby -f -d $(abspath $(FORMAL_ECO_DIR))/$* $(abspath $(ECO_HISTOGRAM_SBY)) $* > $(abspath $(FORMAL_ECO_DIR))/$*.log 2>&1; \
+	  status=$$?; grep -h 'DONE\|failed assertion' $(abspath $(FORMAL_ECO_DIR))/$*.log | sed 's/^SBY *[0-9:]* //'; \
 	  [ $$status -eq 2 ] || { echo "$*: sby status $$status, a counterexample was expected"; exit 1; }
 
 # whole sign-off from a clean build: the command with every check, then the

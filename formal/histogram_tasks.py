@@ -73,7 +73,7 @@ def false_tasks():
     return tasks
 
 
-def sby_text():
+def sby_text(rtl=os.path.join(ROOT, "rtl")):
     tasks = {**proof_tasks(), **false_tasks()}
     lines = ["# Written by formal/histogram_tasks.py; edit that script, not this file.", "", "[tasks]"]
     for name, (histogram, _, tags, _) in tasks.items():
@@ -106,20 +106,21 @@ def sby_text():
         lines.append(f"{tag}: prep -top histogram_carry")
     lines += ["", "[files]"]
     lines += [os.path.join(ROOT, "formal", name) for name in ("macro_stubs.sv", "histogram_carry.sv")]
-    lines += [os.path.join(ROOT, "rtl", name) for name in ("histogram_ram.sv", "bseg_hist.sv", "bseg_csr.sv")]
+    lines += [os.path.join(rtl, name) for name in ("histogram_ram.sv", "bseg_hist.sv", "bseg_csr.sv")]
     return "\n".join(lines) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--list", choices=["proofs", "false"], help="print the task names of one kind")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL to prove")
     arguments = parser.parse_args()
     if arguments.list == "proofs":
         print(" ".join(proof_tasks()))
     elif arguments.list == "false":
         print(" ".join(false_tasks()))
     else:
-        print(sby_text(), end="")
+        print(sby_text(arguments.rtl), end="")
 
 
 if __name__ == "__main__":

@@ -298,3 +298,12 @@ folder, one file per run.
      - 0
      - 9 (M3.S.6, corner spacing against held wires)
      - 7,702 (49,783 placed cells)
+   * - E2
+     - ECO corner repair (routed line ends lengthened past held ones), to sign-off
+     - 16
+     - +15.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 (routing and drc pass)
+     - 7,702 (49,783 placed cells)
