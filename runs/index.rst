@@ -307,3 +307,12 @@ folder, one file per run.
      - 0
      - 0 (routing and drc pass)
      - 7,702 (49,783 placed cells)
+   * - M10
+     - histogram pending-carry proofs on the patched RTL, 87 proved, 8 false twins fail
+     - 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
