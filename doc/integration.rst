@@ -457,9 +457,9 @@ that moved between the releases.
 Only the changed nets were routed again, so few arcs moved. At SS 47 of the
 1,174 tables moved by more than 1 ps (16 at TT, 5 at FF), all on the AXI4-Lite
 and scan ports, by at most 4.0 ps. The cell area of the models grows from
-27,301.3 to 27,309.0 um2. These figures compare the views of release 1.0 with
-views written from the first database of run E1, which has the patch and the
-route of release 1.1.
+27,301.3 to 27,309.0 um2. These figures compare the views of release 1.0 and
+release 1.1 that run F12 built from an empty build folder. The abstract LEF
+comparison above passes on the same views.
 
 .. list-table::
    :header-rows: 1

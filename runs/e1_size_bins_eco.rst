@@ -252,3 +252,6 @@ What was not done
 - The corner-spacing misses were not repaired, and the whole route's extra
   misses were not diagnosed. Why a database saved after extraction loses
   wires in the GDS was not traced.
+
+Run E2 later repaired the 11 corners by lengthening the routed line ends, and
+run F12 built and signed off release 1.1 from an empty build folder.

@@ -316,3 +316,12 @@ folder, one file per run.
      - 
      - 
      - 
+   * - F12
+     - release 1.1: make signoff from an empty build folder, both configurations pass, release run of the ECO
+     - 16
+     - +15.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 7,702 (49,783 placed cells)

@@ -13,3 +13,17 @@ bseg,setup_slack_ns,0.016476
 bseg,synth_cells,41416
 bseg,timed_endpoints,42524
 bseg,wire_length_um,387946
+bseg_size_bins,bench_packets_per_kilocycle,1000
+bseg_size_bins,cell_area_um2,7702.18
+bseg_size_bins,core_area_um2,50078
+bseg_size_bins,die_area_um2,51057.9
+bseg_size_bins,excepted_endpoints,16
+bseg_size_bins,exceptions,6
+bseg_size_bins,hold_slack_ns,0.00648
+bseg_size_bins,max_delays_ns,1.111
+bseg_size_bins,period_ns,1.111
+bseg_size_bins,power_mw,83.9297
+bseg_size_bins,setup_slack_ns,0.015266
+bseg_size_bins,synth_cells,41624
+bseg_size_bins,timed_endpoints,42524
+bseg_size_bins,wire_length_um,389949

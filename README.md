@@ -17,26 +17,23 @@ and `make` still rebuilds its database.
 
 ![Floorplan of the final database](doc/bseg_layout.png)
 
-The picture is drawn by `make picture` from the final database of release 1.1 (run E1): the
+The picture is drawn by `make picture` from the final database of release 1.1 (run F12): the
 four flow-state macros (blue), the two pairs of burst-list macros (orange) and the three histogram macros
 (purple), the placed logic over the rows, the northeast keep-out, the pin edges by interface
 and the M6 and M7 straps.
 
 ## Targets and measured results
 
-Figures of release 1.1 come from run E1 (record `runs/e1_size_bins_eco.rst`): the ECO stages
-of `make` on the build folder of run F11 (release 1.0 at commit `1b1094c`, whose databases equal
-F10's byte for byte), the whole `signoff run signoff/bseg_size_bins.toml` on 8 threads on the
-first database of the partial route, and, on the final database that `make` rebuilt with the
-scripts of the landing commit and the same route, the groups LVS, frozen, goals, equivalence,
-electrical, slack, placement and grid again, with the same figures. Release 1.1 has not yet
-been built from an empty build folder (see Open). Timing rests on the abstract SRAM models, so
-slack into and out of the macros is an estimate, and so is the macro power.
+Figures of release 1.1 come from run F12 (record `runs/f12_release_1_1.rst`): `make signoff
+THREADS=8 RECORD=--record` in a fresh clone of commit `86843a4` with an empty build folder,
+which built release 1.0 and the ECO and judged both, then `signoff run
+signoff/bseg_size_bins.toml --release`. Timing rests on the abstract SRAM models, so slack into
+and out of the macros is an estimate, and so is the macro power.
 
-| target | required | measured (run E1, release 1.1) |
+| target | required | measured (run F12, release 1.1) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 groups pass; `routing` and `drc` fail on the corner-spacing misses below, and `record` has no row yet (all three in `signoff/pending`) |
-| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +15.3 ps (`func`), +5,510.8 ps (`shift`, 10 ns) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 groups passed, release 1.0 beside it with 27) and in the release run (29 passed) |
+| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +15.3 ps (`func`), +5,510.8 ps (`core_clk` in `shift`, 10 ns) |
 | hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.5 ps at FF, +13.6 ps at TT, +18.4 ps at SS |
 | clock skew, port skew, clock slew | sign-off bars | 72.3 ps at the registers, 27.5 ps at the port registers, 39.5 ps |
 | sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run of the patched design) |
@@ -48,7 +45,7 @@ slack into and out of the macros is an estimate, and so is the macro power.
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (patched design) |
 | static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 83.9 mW at TT) |
 | grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% |
-| routing | no router, antenna or DRC violation beyond a stock block's | missed: 11 corner-spacing misses on M3 between changed and held wires (router check), 9 of them as M3.S.6 in the deck's windows (104 of 520); 0 shorts, 0 opens; the kit states no antenna rules |
+| routing | no router, antenna or DRC violation beyond a stock block's | 0 router; 0 DRC beyond stock in the deck's windows (104 of 520); the kit states no antenna rules |
 | LVS (metal traced to cell pins) | no open or short | 0 opens, 0 shorts |
 | layers | M1 to M7 only | GDS layer audit: none on M8, M9 or their vias |
 | scan | 8 chains, balanced within a domain | 5 x 1,383 and 2 x 1,382 flops on `core_clk`, 401 on `axi_clk`, as release 1.0; shift simulation passes on all 8 |
@@ -58,32 +55,40 @@ slack into and out of the macros is an estimate, and so is the macro power.
 | ECO: cells added | at most 100 | 92 |
 | ECO: cells removed | at most 100 | 58 |
 | ECO: nets rerouted | at most 1,000 (about 2% of the nets) | 246 |
-| histogram pending-carry count | never wraps | proved for all 192 bins on release 1.0's RTL (`make formal`, runs M8 and M9); the ECO changes only the size bin's address, which the proof leaves free (design review, E6) |
+| histogram pending-carry count | never wraps | proved for all 192 bins on the patched RTL (`make formal_size_bins`, run M10) and on release 1.0's (`make formal`, runs M8 and F12) |
 
 ## What is closed and what is open
 
-**Status: release 1.1 is not signed off. Release 1.0 (commit `2d37df7`, runs F10 and F11)
-stays signed off. Release 1.1's ECO design passes every check but two in run E1: routing and
-DRC fail on 11 corner-spacing misses on M3 where a changed wire meets a held one, and the
-sign-off record has no row for it yet. All three stand in `signoff/pending`, so `make signoff`
-fails. Release 1.1 has not been built from an empty build folder, and its release run has not
-been made.**
+**Status: release 1.1 (commit `86843a4`, run F12) is signed off. `make signoff` from an
+empty build folder gave SIGNOFF PASS for release 1.0 and for the ECO of release 1.1, with
+every own check passing, and the release run of `signoff/bseg_size_bins.toml` passed.
+`signoff/pending` is empty. Release 1.0 (commit `2d37df7`, runs F10 and F11) stays signed off,
+and its final database is rebuilt byte for byte.**
 
 Closed:
 
-- The size-histogram ECO (run E1). The patched RTL is resynthesized by release 1.0's script,
-  the fan-in cones of the seven changed registers are copied into release 1.0's final
-  database (92 cells added, reusing 22 equal cells already there), 58 dead gates are swept, and
-  no cell of the release moves. Only the 188 nets whose pins changed are routed again (246 by
-  sign-off's count). Equivalence with the resynthesized netlist, the frozen table (ports, pins,
-  pin order, outline, clock tree, placement), the four ECO targets, timing in both modes at
-  SS, TT and FF, LVS, IR drop and power pass, and so do the own checks on the ECO's final
-  database (floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks,
-  GDS layer audit).
+- The size-histogram ECO (runs E1, E2 and F12). The patched RTL is resynthesized by release
+  1.0's script, the fan-in cones of the seven changed registers are copied into release 1.0's
+  final database (92 cells added, reusing 22 equal cells already there), 58 dead gates are
+  swept, and no cell of the release moves. Only the 188 nets whose pins changed are routed
+  again (246 by sign-off's count), in a scratch session that holds every other net as special
+  wiring. Equivalence with the resynthesized netlist, the frozen table (ports, pins, pin
+  order, outline, clock tree, placement), the four ECO targets, timing in both modes at SS,
+  TT and FF, routing, DRC, LVS, IR drop and power pass, and so do the own checks on the ECO's
+  final database (floorplan and scan targets, four-state reset, scan shift, SLVT share, grid
+  tracks, GDS layer audit).
+- Corner spacing of the partial route (run E2). The scratch router does not check corner
+  spacing against held wires, and 11 routed M3 line ends stopped 2 nm short of a held line end
+  on the next track. A stage after the splice finds them with the router's checker and
+  lengthens each routed end 9 nm past the held one, so that the two wires run side by side.
+  Run F7's 206 shorts had another cause: its held wires stayed regular wiring of nets marked
+  special, which the router does not see at all (run E1).
 - The patched bench: the model bins at offset 10, every CONFIG read checks REVISION, and the new
   `size_bins` run covers the edges 2,047/2,048 and 131,071/131,072 bytes, a 9,000-byte burst in
   bin 3 and CONFIG after each reset. It fails on release 1.0's RTL (217 errors). Coverage and
   mutants of the patched design pass.
+- The histogram proofs on the patched RTL (run M10): 87 proofs pass and the 8 false twins
+  fail, as on release 1.0's RTL.
 - The design review of the change (rows E1 to E7 of the design review): the interface
   document and release 1.0's bench were the faults found, and both are fixed.
 - The trimmed extraction rules (run X1): OpenRCX reads them correctly on the seven-metal
@@ -93,43 +98,31 @@ Closed:
 - Mutant 0 of the second draw (run M9): with its flush order the pending-carry bound fails on
   the proof bench, on a close schedule that needs more closes and reads than the ports give.
   `make formal` keeps that as two expected counterexamples.
-- The integration notes show, by a diff of the two abstract LEFs, that the outline, pins and
-  obstructions are unchanged, and list the Liberty arcs that moved.
+- The integration notes show, by a diff of the two abstract LEFs of run F12, that the
+  outline, pins and obstructions are unchanged, and list the Liberty arcs that moved.
 - CI runs the patched design's lock, design and bench checks beside release 1.0's; it passed
-  at commit `872240e`.
+  at commit `569c0b9`.
 
 Open:
 
-- Corner spacing of the partial route. The scratch router keeps changed wires clear of the
-  held ones for shorts, spacing and end-of-line rules, but not for corner spacing, so 11
-  corners on M3 are closer than 20 nm (run E1). Routing the held nets at those corners too
-  moved the misses in every round, and routing every net again gave more misses on M2 to M4,
-  22 wires missing from the GDS and 41,049 nets rerouted. Neither was taken. Run F7's 206
-  shorts had another cause: its held wires stayed regular wiring of nets marked special, which
-  the router does not see at all.
-- The sign-off record (`runs/signoff.csv`) has no row for `bseg_size_bins`, because the run
-  with `--record` was made on the whole-route database and its row was not kept, so the
-  `record` group of the ECO fails (row in `signoff/pending`).
-- Release 1.1 has not been built by `make signoff` from an empty build folder, so the release
-  run of `signoff/bseg_size_bins.toml` has not been made either. The figures above come from
-  the ECO stages run in the build folder of run F11. The whole sign-off ran on the first
-  database of the partial route; the final database, rebuilt by `make` with the final scripts
-  and the same route, was judged again only in the groups LVS, frozen, goals, equivalence,
-  electrical, slack, placement and grid (record of run E1).
-- A database saved after the flow's extraction lost M2 wires in the GDS (25 wires, found by
-  sign-off's LVS). The ECO database stage therefore saves before it extracts; the cause was
-  not traced.
-- The pending-carry proofs of `make formal` read release 1.0's RTL. They were not run on the
-  patched RTL, whose change they leave free (design review, E6).
 - Mutant 0 of the second draw still survives. Its flush order breaks the pending-carry bound
   on the proof bench, and the ports cannot give that schedule by our count of queue room (43
   waiting packets needed, about 41 possible), a margin of 2 or 3 packets that no tool has
-  proved (run M9).
+  proved (run M9). Survivors 25 and 26 of the default draw stand for both releases (run M5).
 - Sign-off extracts with the kit's rules file, which reads 4.4% low on this stack (run X1), so
   its setup slack is about 6 ps optimistic. With the flow's rules release 1.0's database still
   has +10.5 ps of setup at SS.
 - The sign-off DRC deck runs on a draw of 104 of the die's 520 windows in every run, so the
-  whole die has not been shown clean (records of runs F10, F11 and E1).
+  whole die has not been shown clean (records of runs F10, F11 and F12). Two of the 11
+  repaired corners lie outside that draw and were checked by the router's checker only.
+- On the spliced DEF the router's checker also lists nine markers on two routed nets alone,
+  each between two via pads that one wire of the net joins. Sign-off's routing check does not
+  report them, and they were not traced (run E2).
+- A database saved after the flow's extraction lost M2 wires in the GDS (25 wires, found by
+  sign-off's LVS). The ECO database stage therefore saves before it extracts; the cause was
+  not traced.
+- `make signoff` runs `make formal` on release 1.0's RTL only; the proofs on the patched RTL
+  are a target of their own (`make formal_size_bins`, run M10).
 - The hand-off views have one SPEF, since the kit's extraction rules have one RC corner and
   sign-off times all three corners on one extraction, and Liberty for the `func` mode only
   (integration notes, Hand-off views).
@@ -190,8 +183,8 @@ This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutan
 four-state reset check with its self-test, and `signoff run signoff/bseg_size_bins.toml --only
 lock,design,bench` on the patched design of release 1.1, beside the flow from synthesis through
 placement with the floorplan and scan target check, then `signoff run --early` on the placed
-database. It took 22 minutes 33 seconds here through `.ci/run` with an empty `HOME` and
-`THREADS=4` at commit `872240e`, beside an eight-thread routing job.
+database. It took 20 minutes 46 seconds here through `.ci/run` with an empty `HOME` and
+`THREADS=4` at commit `569c0b9`, beside an eight-thread flow run.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views, release
 1.0 and the ECO of release 1.1, runs the whole sign-off of both configurations side by side and
@@ -200,14 +193,16 @@ check and scan shift simulation on the final netlist, SLVT share, GDS layer audi
 formal`), and fails on anything short of SIGNOFF PASS. `make signoff RECORD=--record` also
 renews `runs/signoff.csv`. The stages of release 1.0 are `synth`, `scan`, `floorplan`, `pdn`,
 `place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, each with its database under
-`build/flow/`. The ECO's stages (sources, synthesis, cones, patch, route, database, finish, GDS
-and views, `make eco_views`) follow under `build/flow/size_bins/`, from release 1.0's final
+`build/flow/`. The ECO's stages (sources, synthesis, cones, patch, route, corners, database,
+finish, GDS and views, `make eco_views`) follow under `build/flow/size_bins/`, from release 1.0's final
 database and the patches in `eco/size_bins/`. A stage is redone when the content of its inputs
 changes. `THREADS` (default 8) pins the thread
 count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
 a link to a scratch folder before the first run if the checkout is small. `make formal` runs
 the SymbiYosys proofs of the histogram and collector properties, their false twins and the two
-tasks with mutant 0's flush order, 39 minutes with `-j 4` beside other work (run M9). After `make signoff`,
+tasks with mutant 0's flush order, 39 minutes with `-j 4` beside other work (run M9), and `make
+formal_size_bins` runs the histogram proofs on the patched RTL of release 1.1 (33 minutes with
+`-j 5`, run M10). After `make signoff`,
 `make paths` writes the worst path of each class and the worst slack of each port group at SS
 and FF on the sign-off run's parasitics and constraints (`build/signoff/flow/paths_*.txt`).
 
@@ -231,7 +226,7 @@ integration notes describe them and what they leave out. The stack-trimming scri
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
 | `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, path report, GDS layers, layout picture, integration tables |
-| `eco/size_bins/` | the ECO of release 1.1: RTL and bench patches, the patched design's description, cone, patch, route and report scripts |
+| `eco/size_bins/` | the ECO of release 1.1: RTL and bench patches, the patched design's description, cone, patch, route, corner repair and report scripts |
 | `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, records and the sign-off record `signoff.csv` |
