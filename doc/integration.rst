@@ -144,12 +144,12 @@ The first VSS centre is 5.400 um from the core's west edge, and each VDD strap
 stands 0.768 um east of its VSS strap (0.224 um apart). A chip grid on a
 21.6 um pitch per net with these offsets lands on every strap.
 
-On the sustained workload the block takes 83.9 mW at TT (run F10). This
+On the sustained workload the block takes 84.0 mW at TT (run X2). This
 includes 34 mW of macro power at full load (4 mW for each of the four list
 macros, 3 mW for each flow-state macro, 2 mW for each histogram macro), which
 is an estimate because the macros carry no characterized power. Fed along every
 M7 strap, the block's own static drop at that power is 1.68% on VDD and 1.65%
-on VSS (run F10), within its budget of 3% per rail. Fed only at the strap ends
+on VSS (runs F10 and X2), within its budget of 3% per rail. Fed only at the strap ends
 the drop would be several times larger. The chip's drop up to the straps adds
 to the block's, so it must be budgeted at the chip level.
 
@@ -264,10 +264,11 @@ driver and a 4 fF load at each pin. Minimum input and output delays are 0.
 
 The Liberty models were checked against these budgets when they were written.
 The table gives the worst slack of each group of ports in the model and in
-sign-off (run F10, ``func`` mode, ``scripts/path_report.tcl`` on sign-off's
-parasitics and constraints). The model leaves out the input driver, so its
-input slack is larger than sign-off's. Its output setup slack agrees with
-sign-off's within 6 ps.
+sign-off (models of run F10; sign-off of run X2 on the seven-layer rules,
+``func`` mode, ``scripts/path_report.tcl`` on sign-off's parasitics and
+constraints). The model leaves out the input driver, so its input slack is
+larger than sign-off's. Its output setup slack agrees with sign-off's within
+6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -278,21 +279,21 @@ sign-off's within 6 ps.
      - Output setup at SS, model / sign-off (ps)
      - Input hold at FF, model / sign-off (ps)
    * - ``md_``
-     - 398.5 / 339.6
-     - 311.6 / 308.4
-     - 43.6 / 16.9
+     - 398.5 / 336.7
+     - 311.6 / 306.1
+     - 43.6 / 16.4
    * - ``col_``
-     - 133.0 / 71.9
-     - 105.9 / 106.9
-     - 55.8 / 30.1
+     - 133.0 / 70.5
+     - 105.9 / 105.6
+     - 55.8 / 30.3
    * - ``axil_``
-     - 854.9 / 793.7
-     - 887.0 / 892.4
-     - 33.3 / 10.5
+     - 854.9 / 791.3
+     - 887.0 / 891.3
+     - 33.3 / 10.9
    * - ``scan_``
-     - 472.9 / 420.0
-     - 299.6 / 303.1
-     - 31.4 / 6.2
+     - 472.9 / 419.3
+     - 299.6 / 297.6
+     - 31.4 / 5.8
 
 Resets
 ------
@@ -397,19 +398,17 @@ database.
 
 The kit's extraction rules hold a single RC model, so there is no maximum or
 minimum RC corner. Sign-off extracts once and times SS, TT and FF with the
-same parasitics (its three SPEF files of run F10 are identical), and one SPEF,
-extracted with the flow's seven-metal rules, serves SS and FF alike here. The
-chip must add its own RC margin. The flow's rules give 4.6% more wire
-capacitance than the kit's own file, with which sign-off extracts (62.6
-against 59.9 pF in run F10). Run X1 found that the flow's rules are the ones
-that the extractor reads correctly on the seven-metal database, and that the
-kit's file reads the wrong tables on M3 to M6 (specification, Seven-metal
-stack). The hand-off SPEF therefore holds the right parasitics, and
-sign-off's setup slack is about 6 ps optimistic. In run F10, with the SPEF
-and ``bseg_func.sdc``, the worst setup slack at SS was +10.5 ps, against
-+16.5 ps in sign-off, and the worst hold slack at FF +9.0 ps, against
-+6.2 ps. The chip's hold check on the block should keep 3 ps of margin over
-the hand-off views.
+same parasitics, and one SPEF, extracted with the flow's seven-metal rules,
+serves SS and FF alike here. The chip must add its own RC margin. Run X1
+found that these rules are the ones that the extractor reads correctly on the
+seven-metal database, and that the kit's ten-layer file reads the wrong tables
+on M3 to M6 (specification, Seven-metal stack). Sign-off extracts with the
+same rules since run X2 (62.6 pF of wire on release 1.0, against 59.9 pF with
+the kit's file), so the hand-off SPEF and sign-off agree. In run F10, with the
+SPEF and ``bseg_func.sdc``, the worst setup slack at SS was +10.5 ps, as in
+sign-off of run X2, and the worst hold slack at FF +9.0 ps, against +5.8 ps
+in sign-off. The chip's hold check on the block should keep 4 ps of margin
+over the hand-off views.
 
 The Liberty models leave out these arcs:
 
@@ -493,8 +492,8 @@ The macros have abstract models with a typical view only and carry no
 characterized power, so every figure that rests on them is an estimate. These
 are the setup and hold slack of the paths into and out of the macros, which
 sign-off times with twice the usual derate, the 34 mW of macro power, the
-83.9 mW in total and the static drop. The block's worst setup path (+16.5 ps
-at SS in run F10) runs between flops in an update lane and does not rest on
+84.0 mW in total and the static drop. The block's worst setup path (+10.5 ps
+at SS in run X2) runs between flops in an update lane and does not rest on
 the macro models. Neither do the port figures, since every port is registered
 next to its pins.
 

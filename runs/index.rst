@@ -325,3 +325,12 @@ folder, one file per run.
      - 0
      - 0
      - 7,702 (49,783 placed cells)
+   * - X2
+     - sign-off of both releases on the seven-layer extraction rules, both pass
+     - 16
+     - +10.5 (1.0), +10.1 (1.1)
+     - 0
+     - +5.8 (FF, 1.0), +6.1 (FF, 1.1)
+     - 0
+     - 0
+     - 7,700 and 7,702

@@ -5,11 +5,11 @@ bseg,core_area_um2,50078
 bseg,die_area_um2,51057.9
 bseg,excepted_endpoints,16
 bseg,exceptions,6
-bseg,hold_slack_ns,0.006209
+bseg,hold_slack_ns,0.005799
 bseg,max_delays_ns,1.111
 bseg,period_ns,1.111
-bseg,power_mw,83.9225
-bseg,setup_slack_ns,0.016476
+bseg,power_mw,83.989
+bseg,setup_slack_ns,0.010514
 bseg,synth_cells,41416
 bseg,timed_endpoints,42524
 bseg,wire_length_um,387946
@@ -19,11 +19,11 @@ bseg_size_bins,core_area_um2,50078
 bseg_size_bins,die_area_um2,51057.9
 bseg_size_bins,excepted_endpoints,16
 bseg_size_bins,exceptions,6
-bseg_size_bins,hold_slack_ns,0.00648
+bseg_size_bins,hold_slack_ns,0.006068
 bseg_size_bins,max_delays_ns,1.111
 bseg_size_bins,period_ns,1.111
-bseg_size_bins,power_mw,83.9297
-bseg_size_bins,setup_slack_ns,0.015266
+bseg_size_bins,power_mw,83.9967
+bseg_size_bins,setup_slack_ns,0.010102
 bseg_size_bins,synth_cells,41624
 bseg_size_bins,timed_endpoints,42524
 bseg_size_bins,wire_length_um,389949

@@ -57,6 +57,12 @@ if {$corner eq "SS"} {
   worst "register to macro" -path_delay max -from $registers -to $macros
   worst "input to register" -path_delay max -from [all_inputs] -to $registers
   worst "register to output" -path_delay max -from $registers -to [all_outputs]
+  worst "axi_clk register to register" -path_delay max -from [all_registers -clock axi_clk] \
+    -to [all_registers -clock axi_clk]
+  worst "core_clk to axi_clk" -path_delay max -from [all_registers -clock core_clk] \
+    -to [all_registers -clock axi_clk]
+  worst "axi_clk to core_clk" -path_delay max -from [all_registers -clock axi_clk] \
+    -to [all_registers -clock core_clk]
 } else {
   worst "any path, hold" -path_delay min
   worst "register to macro, hold" -path_delay min -to $macros

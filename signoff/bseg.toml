@@ -13,6 +13,20 @@ synth = "$build/synth/bseg.v"
 odb = "$build/final/bseg.odb"
 gds = "$build/final/bseg.gds"
 
+# sign-off extraction with the flow's seven-layer rules, since OpenRCX reads
+# the kit's ten-layer file wrongly on a seven-layer database (run X1)
+[[corner]]
+name = "SS"
+rcx = "$build/tech/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "$build/tech/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "$build/tech/rcx_patterns.rules"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bseg_func.sdc"]

@@ -27,15 +27,17 @@ and the M6 and M7 straps.
 Figures of release 1.1 come from run F12 (record `runs/f12_release_1_1.rst`): `make signoff
 THREADS=8 RECORD=--record` in a fresh clone of commit `86843a4` with an empty build folder,
 which built release 1.0 and the ECO and judged both, then `signoff run
-signoff/bseg_size_bins.toml --release`. Timing rests on the abstract SRAM models, so slack into
+signoff/bseg_size_bins.toml --release`. Timing, power and clock figures come from run X2
+(record `runs/x2_signoff_rules.rst`), which judged the same databases again with sign-off
+extracting on the flow's seven-layer rules. Timing rests on the abstract SRAM models, so slack into
 and out of the macros is an estimate, and so is the macro power.
 
 | target | required | measured (run F12, release 1.1) |
 |---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 groups passed, release 1.0 beside it with 27) and in the release run (29 passed) |
-| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +15.3 ps (`func`), +5,510.8 ps (`core_clk` in `shift`, 10 ns) |
-| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.5 ps at FF, +13.6 ps at TT, +18.4 ps at SS |
-| clock skew, port skew, clock slew | sign-off bars | 72.3 ps at the registers, 27.5 ps at the port registers, 39.5 ps |
+| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +10.1 ps (`func`), +5,509.5 ps (`core_clk` in `shift`, 10 ns), run X2 |
+| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.1 ps at FF, +14.0 ps at TT, +20.2 ps at SS (run X2) |
+| clock skew, port skew, clock slew | sign-off bars | 73.3 ps at the registers, 28.6 ps at the port registers, 40.3 ps (run X2) |
 | sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run of the patched design) |
 | placed cells | about 50,000 (limit 100,000) | 49,783 (no fill, decap or tap) |
 | utilization | 53% at the outline | 52.99% of the core from the scan netlist, as release 1.0 |
@@ -43,7 +45,7 @@ and out of the macros is an estimate, and so is the macro power.
 | SLVT share | at most 32% of cells | 545 of 49,783 (1.1%) |
 | coverage | 90% of lines and branches | 100% lines, 98.6% branches (patched design) |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (patched design) |
-| static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 83.9 mW at TT) |
+| static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 84.0 mW at TT, run X2) |
 | grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% |
 | routing | no router, antenna or DRC violation beyond a stock block's | 0 router; 0 DRC beyond stock in the deck's windows (104 of 520); the kit states no antenna rules |
 | LVS (metal traced to cell pins) | no open or short | 0 opens, 0 shorts |
@@ -91,10 +93,12 @@ Closed:
   fail, as on release 1.0's RTL.
 - The design review of the change (rows E1 to E7 of the design review): the interface
   document and release 1.0's bench were the faults found, and both are fixed.
-- The trimmed extraction rules (run X1): OpenRCX reads them correctly on the seven-metal
-  database, and misreads the kit's ten-layer file on M3 to M6, so sign-off's wire
-  capacitance is 4.4% low and its setup about 6 ps optimistic. `flow/trim_stack.py` is not at
-  fault. The specification (Seven-metal stack) gives the mechanism.
+- The trimmed extraction rules (runs X1 and X2): OpenRCX reads them correctly on the
+  seven-metal database, and misreads the kit's ten-layer file on M3 to M6, which left its wire
+  capacitance 4.4% low. `flow/trim_stack.py` is not at fault, and the specification
+  (Seven-metal stack) gives the mechanism. Sign-off now extracts every corner with the
+  trimmed rules, and both releases pass on their unchanged databases (run X2): setup +10.5 ps
+  for release 1.0 and +10.1 ps for release 1.1 at SS, where the kit's file gave +16.5 and +15.3.
 - Mutant 0 of the second draw (run M9): with its flush order the pending-carry bound fails on
   the proof bench, on a close schedule that needs more closes and reads than the ports give.
   `make formal` keeps that as two expected counterexamples.
@@ -109,9 +113,6 @@ Open:
   on the proof bench, and the ports cannot give that schedule by our count of queue room (43
   waiting packets needed, about 41 possible), a margin of 2 or 3 packets that no tool has
   proved (run M9). Survivors 25 and 26 of the default draw stand for both releases (run M5).
-- Sign-off extracts with the kit's rules file, which reads 4.4% low on this stack (run X1), so
-  its setup slack is about 6 ps optimistic. With the flow's rules release 1.0's database still
-  has +10.5 ps of setup at SS.
 - The sign-off DRC deck runs on a draw of 104 of the die's 520 windows in every run, so the
   whole die has not been shown clean (records of runs F10, F11 and F12). Two of the 11
   repaired corners lie outside that draw and were checked by the router's checker only.
@@ -138,9 +139,9 @@ byte. Its figures, which the ECO of release 1.1 starts from:
 | target | required | measured (run F10 at `2d37df7`, the same in F11 at `1b1094c`) |
 |---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (27 groups passed) and in the release run (28 passed), in F10 and again in F11 |
-| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +16.5 ps (`func`), +5,510.9 ps (`shift`, 10 ns) |
-| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.2 ps at FF, +13.6 ps at TT, +18.7 ps at SS |
-| clock skew, port skew, clock slew | sign-off bars | 72.3 ps at the registers, 27.6 ps at the port registers, 39.5 ps |
+| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +10.5 ps (`func`), +5,509.5 ps (`shift`, 10 ns), run X2 |
+| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +5.8 ps at FF, +14.1 ps at TT, +20.2 ps at SS (run X2) |
+| clock skew, port skew, clock slew | sign-off bars | 73.2 ps at the registers, 28.7 ps at the port registers, 40.3 ps (run X2) |
 | sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run) |
 | placed cells | about 50,000 (limit 100,000) | 49,749 (no fill, decap or tap) |
 | utilization | 53% at the outline | 52.99% of the core from the scan netlist; 55.5% final |
@@ -150,7 +151,7 @@ byte. Its figures, which the ECO of release 1.1 starts from:
 | SLVT share | at most 32% of cells | 545 of 49,749 (1.1%) |
 | coverage | 90% of lines and branches | 100% lines, 98.6% branches |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 |
-| static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 83.9 mW at TT) |
+| static IR drop per rail | at most 3% | VDD 1.68%, VSS 1.65% (workload power 84.0 mW at TT, run X2) |
 | grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% |
 | routing | no router, antenna or DRC violation beyond a stock block's | 0 router; 0 DRC beyond stock in the deck's windows (seven draws of 104 of 520); the kit states no antenna rules |
 | LVS (metal traced to cell pins) | no open or short | 0 opens, 0 shorts |
