@@ -2,19 +2,31 @@
 
 include flow/config.mk
 
+# A grade is the design at other settings, built from release 1.1's sources by
+# the same scripts in a build folder of its own (make GRADE=1ghz).
+GRADE ?=
+ifneq ($(GRADE),)
+GRADE_DIR := grades/$(GRADE)
+GRADE_CONFIG := $(GRADE_DIR)/config.mk
+include $(GRADE_CONFIG)
+endif
+
 BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+FUNC_SDC ?= constraints/bseg_func.sdc
+SHIFT_SDC ?= constraints/bseg_shift.sdc
 OPENROAD := openroad -no_init -exit
 PLACE_DENSITY ?= 0.55
 
 export FLOW_DIR := $(CURDIR)/flow
 export SCRIPTS_DIR := $(CURDIR)/scripts
 export TECH_DIR := $(CURDIR)/$(BUILD)/tech
-export SDC_FUNC := $(CURDIR)/constraints/bseg_func.sdc
-export SDC_SHIFT := $(CURDIR)/constraints/bseg_shift.sdc
+export SDC_FUNC := $(CURDIR)/$(FUNC_SDC)
+export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
 export PLACE_DENSITY
 export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB
 
-.PHONY: formal_size_bins eco_sources eco_synth eco_views ci_size_bins verify_size_bins all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal paths clean FORCE
+.PHONY: drc_draws signoff_builds global_place ci_grade check_global grade_sources grade_views check_final verify_clock_slew verify_grade formal_grade formal_size_bins eco_sources eco_synth eco_views ci_size_bins verify_size_bins all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal paths clean FORCE
 all: views
 
 # Each stage depends on a digest of its inputs' content, rewritten only when
@@ -36,7 +48,7 @@ define openroad_stage
 	@if grep -E '\[WARNING STA-03(49|5[0-9]|6[0-9])\]' $(2); then echo "$(2): a constraint matches nothing"; exit 1; fi
 endef
 
-COMMON := flow/common.tcl flow/config.mk constraints/bseg_func.sdc
+COMMON := flow/common.tcl flow/config.mk $(GRADE_CONFIG) $(FUNC_SDC)
 
 # technology views without M8 and M9
 TECH_VIEWS := $(BUILD)/tech/asap7_tech_m7.lef
@@ -46,9 +58,26 @@ $(TECH_VIEWS): $(BUILD)/tech/inputs.sha256
 	  --lef $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) > $(BUILD)/tech/trim.log
 
+# a grade's sources: release 1.0's RTL and bench with the patches of release
+# 1.1, then the grade's own RTL patches
+ifneq ($(GRADE),)
+GRADE_SRC := $(BUILD)/src
+GRADE_PATCHES := $(sort $(wildcard eco/size_bins/*.patch)) $(sort $(wildcard $(GRADE_DIR)/*.patch))
+GRADE_SOURCES := $(GRADE_SRC)/patched
+$(eval $(call digest,src,$(RELEASE_RTL_FILES) tb/bseg_model.sv tb/bseg_tb.sv $(GRADE_PATCHES),,))
+$(GRADE_SOURCES): $(GRADE_SRC)/inputs.sha256
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
+	mkdir -p $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
+	cp $(RELEASE_RTL_FILES) $(GRADE_SRC)/rtl/
+	cp tb/bseg_model.sv tb/bseg_tb.sv $(GRADE_SRC)/tb/
+	for file in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$file || exit 1; done
+	touch $@
+grade_sources: $(GRADE_SOURCES)
+endif
+
 # synthesis
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
-$(eval $(call digest,synth,$(RTL_FILES) design.json flow/synth.tcl flow/config.mk,QUEUE_DEPTH=$(QUEUE_DEPTH) SYNTH_ADDERS=$(SYNTH_ADDERS),))
+$(eval $(call digest,synth,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.mk $(GRADE_CONFIG),QUEUE_DEPTH=$(QUEUE_DEPTH) SYNTH_ADDERS=$(SYNTH_ADDERS),$(GRADE_SOURCES)))
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	OUT_DIR=$(CURDIR)/$(@D) yosys -q -c flow/synth.tcl -l $(@D)/yosys.log > /dev/null || { tail -20 $(@D)/yosys.log; exit 1; }
 synth: $(SYNTH_NETLIST)
@@ -78,9 +107,11 @@ pdn: $(PDN_ODB)
 GLOBAL_ODB := $(BUILD)/place/global.odb
 PLACE_ODB := $(BUILD)/place/$(DESIGN_NAME).odb
 $(eval $(call digest,place,flow/place.tcl flow/stitch.tcl flow/detail_place.tcl $(COMMON) $(PDN_ODB),PLACE_DENSITY=$(PLACE_DENSITY),$(PDN_ODB)))
-$(PLACE_ODB): $(BUILD)/place/inputs.sha256
+$(GLOBAL_ODB): $(BUILD)/place/inputs.sha256
 	$(call openroad_stage,flow/place.tcl,$(@D)/global.log)
+$(PLACE_ODB): $(GLOBAL_ODB)
 	$(call openroad_stage,flow/detail_place.tcl,$(@D)/detail.log)
+global_place: $(GLOBAL_ODB)
 place: $(PLACE_ODB) check_floorplan
 
 check_floorplan: $(PLACE_ODB)
@@ -141,7 +172,7 @@ VIEW_MODES := func shift
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_NAME)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(BUILD)/views/$(DESIGN_NAME)_$(mode).sdc) \
   $(foreach kind,odb v spef gds,$(BUILD)/views/$(DESIGN_NAME).$(kind))
-$(eval $(call digest,views,flow/views.tcl flow/common.tcl constraints/bseg_func.sdc constraints/bseg_shift.sdc $(FINAL_ODB),,$(FINAL_ODB)))
+$(eval $(call digest,views,flow/views.tcl flow/common.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_ODB),,$(FINAL_ODB)))
 $(BUILD)/views/$(DESIGN_NAME)_%.lib: $(BUILD)/views/inputs.sha256
 	@mkdir -p $(@D)
 	OUT_DIR=$(CURDIR)/$(@D) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
@@ -285,12 +316,18 @@ $(ECO_BUILD)/views/$(DESIGN_NAME).%: $(ECO_FINAL) $(ECO_GDS)
 eco_views: $(ECO_VIEWS)
 
 # continuous integration: the design checks beside the flow to placement with
-# its floorplan targets, then the early sign-off of the placed database
+# its floorplan targets and the grade's flow to global placement, then the
+# early sign-off of both placed databases
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 4
 ci:
-	$(MAKE) -j 3 ci_checks ci_size_bins place
+	$(MAKE) -j 4 ci_checks ci_size_bins place ci_grade
 	signoff run signoff/bseg.toml -D build=$(BUILD) --early $(PLACE_ODB) -j $(THREADS)
+	signoff run signoff/bseg_$(GRADE_NAME).toml -D build=$(GRADE_BUILD) --early $(GRADE_BUILD)/place/global.odb -j $(THREADS)
+	$(GRADE_MAKE) check_global REFERENCE_ODB=$(PLACE_ODB)
+
+ci_grade:
+	$(GRADE_MAKE) global_place
 
 ci_checks:
 	signoff run signoff/bseg.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
@@ -366,28 +403,119 @@ formal-eco-false-%: $(ECO_HISTOGRAM_SBY)
 	  status=$$?; grep -h 'DONE\|failed assertion' $(abspath $(FORMAL_ECO_DIR))/$*.log | sed 's/^SBY *[0-9:]* //'; \
 	  [ $$status -eq 2 ] || { echo "$*: sby status $$status, a counterexample was expected"; exit 1; }
 
-# whole sign-off from a clean build: the command with every check, then the
-# project's own checks. Anything short of SIGNOFF PASS, an open item too,
-# fails the target. RECORD=--record renews runs/signoff.csv after a change
-# that moves the figures.
+# the 1 GHz grade: its flow, own checks and proofs run as make GRADE=1ghz in
+# its own build folder, against release 1.1's final database
+GRADE_NAME := 1ghz
+GRADE_MAKE := $(MAKE) GRADE=$(GRADE_NAME) THREADS=$(THREADS)
+GRADE_BUILD := build/$(GRADE_NAME)
+grade_views:
+	$(GRADE_MAKE) views
+
+ifneq ($(GRADE),)
+# The outline, keep-out, pins and M7 straps are held to the release's, and
+# the utilization of the grade's own netlist is only reported.
+check_global: $(GLOBAL_ODB)
+	CHECK_ODB=$(GLOBAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/place/check_global.log 2>&1 \
+	  || { grep -v '^\[WARNING STA-1' $(BUILD)/place/check_global.log; exit 1; }
+	@grep -E '^(NOTE|PASS|FAIL)' $(BUILD)/place/check_global.log
+
+check_final: $(FINAL_ODB)
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/final/check_floorplan.log 2>&1 \
+	  || { grep -v '^\[WARNING STA-1' $(BUILD)/final/check_floorplan.log; exit 1; }
+	@grep -E '^(NOTE|PASS|FAIL)' $(BUILD)/final/check_floorplan.log
+
+# slew at every clock-tree pin, one session for each corner and mode
+SLEW_CORNERS := SS TT FF
+verify_clock_slew: $(FINAL_ODB)
+	@status=0; for corner in $(SLEW_CORNERS); do for mode in func shift; do \
+	  sdc=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi); \
+	  SLEW_DB=$(FINAL_ODB) SLEW_SPEF=$(BUILD)/final/$(DESIGN_NAME).spef SLEW_CORNER=$$corner SLEW_MODE=$$mode \
+	  SLEW_SDC=$$sdc SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) SLEW_OUT=$(BUILD)/final/clock_slew_$${corner}_$$mode.txt \
+	  $(OPENROAD) scripts/clock_slew.tcl > $(BUILD)/final/clock_slew_$${corner}_$$mode.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/final/clock_slew_$${corner}_$$mode.txt 2>/dev/null || { echo "FAIL clock slew $$corner $$mode: no report"; status=1; }; \
+	done; done; exit $$status
+
+verify_grade: check_floorplan check_final verify_netlist verify_gds verify_clock_slew
+	@cat $(BUILD)/final/grid_tracks.txt
+
+# the histogram proofs and their false twins on the grade's RTL
+FORMAL_GRADE_DIR ?= $(BUILD)/formal
+GRADE_HISTOGRAM_SBY := $(FORMAL_GRADE_DIR)/histogram_carry.sby
+formal_grade: $(addprefix formal-grade-proof-,$(HISTOGRAM_TASKS)) $(addprefix formal-grade-false-,$(filter-out false_ring,$(FALSE_TASKS)))
+$(GRADE_HISTOGRAM_SBY): $(GRADE_SOURCES) FORCE
+	@mkdir -p $(@D)
+	python3 formal/histogram_tasks.py --rtl $(abspath $(GRADE_SRC)/rtl) > $@
+formal-grade-proof-%: $(GRADE_HISTOGRAM_SBY)
+	@cd formal && sby -f -d $(abspath $(FORMAL_GRADE_DIR))/$* $(abspath $(GRADE_HISTOGRAM_SBY)) $* > $(abspath $(FORMAL_GRADE_DIR))/$*.log 2>&1; \
+	  status=$$?; grep -h 'DONE\|Elapsed clock' $(abspath $(FORMAL_GRADE_DIR))/$*.log | sed 's/^SBY *[0-9:]* //'; \
+	  [ $$status -eq 0 ] || { echo "$*: sby status $$status, a proof was expected"; exit 1; }
+formal-grade-false-%: $(GRADE_HISTOGRAM_SBY)
+	@cd formal && sby -f -d $(abspath $(FORMAL_GRADE_DIR))/$* $(abspath $(GRADE_HISTOGRAM_SBY)) $* > $(abspath $(FORMAL_GRADE_DIR))/$*.log 2>&1; \
+	  status=$$?; grep -h 'DONE\|failed assertion' $(abspath $(FORMAL_GRADE_DIR))/$*.log | sed 's/^SBY *[0-9:]* //'; \
+	  [ $$status -eq 2 ] || { echo "$*: sby status $$status, a counterexample was expected"; exit 1; }
+endif
+
+# Every DRC run of sign-off checks a draw of a fifth of the die's windows.
+# Further draws on the grade's final database run side by side, each must
+# pass, and their union with the whole run's draw is listed by window.
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13
+DRC_JOBS ?= 1
+drc_draws:
+	@status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/bseg_$(GRADE_NAME).toml -D build=$(GRADE_BUILD) --only drc --seed $$seed -j $(DRC_JOBS) \
+	    --out $(GRADE_SIGNOFF_OUT)_drc_$$seed > $(GRADE_SIGNOFF_OUT)_drc_$$seed.log 2>&1 & \
+	done; wait; \
+	for seed in $(DRC_SEEDS); do \
+	  grep -q '^PASS  drc' $(GRADE_SIGNOFF_OUT)_drc_$$seed.log || { echo "draw $$seed:"; tail -5 $(GRADE_SIGNOFF_OUT)_drc_$$seed.log; status=1; }; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py --out $(GRADE_SIGNOFF_OUT)_drc_windows.txt \
+	  $(GRADE_SIGNOFF_OUT)/drc $(foreach seed,$(DRC_SEEDS),$(GRADE_SIGNOFF_OUT)_drc_$(seed)/drc) || status=1; \
+	exit $$status
+
+# whole sign-off from a clean build: the command with every check on the two
+# releases and the grade, then the project's own checks. Anything short of
+# SIGNOFF PASS fails the target, except that the grade may end SIGNOFF OPEN
+# while its setup row is the only row of signoff/pending. RECORD=--record
+# renews runs/signoff.csv after a change that moves the figures.
 RECORD ?=
 SIGNOFF_OUT = build/signoff/$(notdir $(BUILD))
-# Release 1.0 and the ECO are judged side by side, each on half the threads,
-# while the own checks and the proofs run beside them.
-SIGNOFF_JOBS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-signoff: views eco_views
+GRADE_SIGNOFF_OUT = build/signoff/$(GRADE_NAME)
+GRADE_SETUP_ROW := bseg_$(GRADE_NAME):slack:setup/func/SS
+# The releases and the grade build side by side, each stage on THREADS, and
+# are judged side by side, each on a third of the threads, while the own
+# checks and the proofs run beside them.
+SIGNOFF_JOBS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+signoff_builds:
+	$(MAKE) -j 2 views eco_views grade_views
+
+signoff: signoff_builds
 	@mkdir -p build/signoff; status=0; \
 	signoff run signoff/bseg.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(RECORD) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
 	release=$$!; \
 	signoff run signoff/bseg_size_bins.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(RECORD) --out $(SIGNOFF_OUT)_$(ECO_NAME) \
 	  > $(SIGNOFF_OUT)_$(ECO_NAME).log 2>&1 & \
 	eco=$$!; \
+	signoff run signoff/bseg_$(GRADE_NAME).toml -D build=$(GRADE_BUILD) -j $(SIGNOFF_JOBS) $(RECORD) --out $(GRADE_SIGNOFF_OUT) \
+	  > $(GRADE_SIGNOFF_OUT).log 2>&1 & \
+	grade=$$!; \
+	$(GRADE_MAKE) -k -j $(SIGNOFF_JOBS) verify_grade formal_grade > $(GRADE_SIGNOFF_OUT)_checks.log 2>&1 & \
+	grade_checks=$$!; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) check_floorplan verify_netlist verify_gds verify_size_bins formal || status=1; \
-	wait $$release; wait $$eco; \
-	for log in $(SIGNOFF_OUT).log $(SIGNOFF_OUT)_$(ECO_NAME).log; do \
+	wait $$grade_checks || status=1; \
+	cat $(GRADE_SIGNOFF_OUT)_checks.log; \
+	wait $$release; wait $$eco; wait $$grade; \
+	for log in $(SIGNOFF_OUT).log $(SIGNOFF_OUT)_$(ECO_NAME).log $(GRADE_SIGNOFF_OUT).log; do \
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail' $$log; \
+	done; \
+	for log in $(SIGNOFF_OUT).log $(SIGNOFF_OUT)_$(ECO_NAME).log; do \
 	  grep -q '^SIGNOFF PASS' $$log || status=1; \
 	done; \
+	rows=$$(grep -cv '^[[:space:]]*$$' signoff/pending); \
+	if grep -q '^SIGNOFF PASS' $(GRADE_SIGNOFF_OUT).log; then :; \
+	elif grep -q '^SIGNOFF OPEN' $(GRADE_SIGNOFF_OUT).log && [ "$$rows" -eq 1 ] \
+	  && grep -q '^$(GRADE_SETUP_ROW)[[:space:]]' signoff/pending; then \
+	  echo "bseg_$(GRADE_NAME): open on its setup row alone"; \
+	else status=1; fi; \
 	exit $$status
 
 # own checks on the ECO's final database, netlist and GDS

@@ -291,3 +291,71 @@ The other rows were worked and showed no fault.
      - None
      - No fault found.
      - ``size_bins``, ``high_word``, ``axi``
+
+1 GHz grade
+-----------
+
+The plan of the 1 GHz grade was worked against its limits and the release's
+path report, floorplan and grid before the work began. Each finding was fixed
+in the plan. The grade keeps release 1.1's RTL, so no RTL change was reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The budget left out the reset-gated collector outputs.
+       ``collector.rst_n_sync`` to ``col_tvalid`` had +106.9 ps at
+       1.111 ns and carries 374 ps after its launch, and at 1 GHz only
+       370 ps remain after the 600 ps output budget and 30 ps of
+       uncertainty, so it fails by about 4 ps (10 ps on the corrected
+       extraction), and ``col_req_ready`` alike. ``axi_clk`` paths and
+       ``axil_`` port paths lose 222 ps, not 111.
+     - Serious
+     - The plan carries every class at its own loss and treats the
+       reset-gated outputs as a class (specification, Timing budget at
+       1 GHz).
+     - The grade's placed and routed path reports per class (run A1)
+   * - G2
+     - If three attempts miss 1 GHz, the setup row stands in
+       ``signoff/pending``, so the grade's release run fails by
+       construction and a ``make signoff`` that requires PASS everywhere
+       cannot pass.
+     - Serious
+     - ``make signoff`` requires PASS for both releases and accepts OPEN
+       for the grade only while its setup row is the only row of
+       ``signoff/pending``. The grade's release run is made and recorded
+       either way, and the README says when the grade is not signed off.
+     - ``make signoff`` and the grade's release run
+   * - G3
+     - The locked row ``*`` lets any item be listed, so an RTL change that
+       broke a bench run could be listed and land.
+     - Serious
+     - Only the grade's setup item may be listed, after three attempts. A
+       bench, coverage, mutant or equivalence failure after an RTL change
+       is cured by changing the RTL back. The bench also fixes the
+       histogram macros' word layout (``high_word``).
+     - The locked bench, coverage and mutants in the grade's sign-off on its
+       RTL, which is release 1.1's unchanged
+   * - G4
+     - The M7 straps are the block's VDD and VSS pins (12 a rail at a
+       21.6 um pitch), so a free grid would change the abstract LEF's
+       supply pins, which the drop-in must keep.
+     - Serious
+     - The M7 straps are fixed with the signal pins, and the grid may
+       change below M7 only.
+     - The floorplan check against release 1.1's final database (outline,
+       keep-out, pins, M7 straps), and the LEF diff of the integration
+       notes, which names VDD and VSS
+   * - G5
+     - Each DRC draw checks 104 of 520 windows, so two more draws leave
+       about 41% of a new layout unchecked.
+     - Minor
+     - Further draws with other seeds until their union covers at least
+       90% of the windows; the union is recorded and the rest listed.
+     - ``make drc_draws`` on the grade's final database

@@ -10,6 +10,11 @@ handshake is a valid/ready pair that completes at a rising edge of its clock
 when both are high. A transfer is said to happen in the cycle that ends with
 that edge.
 
+The 1 GHz grade of the block has release 1.1's behaviour, cycle for cycle at
+every port, with REVISION 1 in CONFIG. Only its clocks are faster:
+``core_clk`` at 1.000 ns and ``axi_clk`` at 2.000 ns. Every latency below is
+counted in cycles and holds for the grade unchanged.
+
 Ports
 -----
 
@@ -26,13 +31,13 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.111 ns.
+     - Core clock, 1.111 ns (1.000 ns in the 1 GHz grade).
    * - ``axi_clk``
      - in
      - 1
      -
-     - Register clock, 2.222 ns, rising with every other rising edge of
-       ``core_clk``.
+     - Register clock, 2.222 ns (2.000 ns in the 1 GHz grade), rising with
+       every other rising edge of ``core_clk``.
    * - ``core_rst_n``
      - in
      - 1

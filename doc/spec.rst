@@ -685,11 +685,14 @@ gives a SPEF identical to the trimmed file's (62.59 pF, against 59.86 pF for
 the kit's file as it stands). Of the 2.73 pF, 2.38 pF is on M3 (2.05 pF from
 the empty table alone), and M4, M5 and M6 add 0.17, 0.16 and 0.02 pF.
 Emptying M7's tables against upper layers in the kit's file changes nothing.
-Sign-off extracts with the kit's file, so its wire capacitance is 4.4% low and
-its setup slack optimistic. In the flow's own timing of that database the
-worst setup slack is +10.5 ps with the trimmed rules and +16.5 ps with the
-kit's file, which is sign-off's figure of run F8. The script is not at fault,
-and the flow's timing and the hand-off SPEF rest on the correct parasitics.
+With the kit's file the wire capacitance is 4.4% low and the setup slack
+optimistic. In the flow's own timing of that database the worst setup slack is
++10.5 ps with the trimmed rules and +16.5 ps with the kit's file, which was
+sign-off's figure of run F8. The script is not at fault, and the flow's timing
+and the hand-off SPEF rest on the correct parasitics. Sign-off therefore
+extracts every corner with the trimmed rules, which each configuration names
+for SS, TT and FF, and on them release 1.0 has +10.5 ps of setup at SS and
+release 1.1 +10.1 ps (run X2).
 
 Power grid
 ----------
@@ -969,3 +972,180 @@ patch are listed as exceptions. The ECO's own targets are:
      - at most 100
    * - ``nets_rerouted``
      - at most 1,000 (about 2% of the nets)
+
+1 GHz grade
+-----------
+
+The switch's next pipeline clocks its core at 1 GHz, so the block has a grade
+that closes at 1.000 ns at SS with release 1.1's function, on release 1.0's
+outline, keep-out and pin positions. It drops into the same place on the
+chip. The grade is a new implementation of the same design, not an ECO. Its
+limits are the release's with ``core_clk`` at 1.000 ns, ``axi_clk`` at
+2.000 ns (still the core clock divided by two outside the block), the same
+uncertainties and the same port budgets in ps, and macro power scaled by 10/9.
+Its sources are release 1.1's RTL and bench exactly (release 1.0's files with
+the patches of ``eco/size_bins/``), and its settings are kept by stage in
+``grades/1ghz/config.mk``. ``make GRADE=1ghz`` runs the release's scripts on
+them in ``build/1ghz``, and ``signoff/bseg_1ghz.toml`` judges the result.
+
+Timing budget at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane compute cycle stays the binding path. Derived as for the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - ``core_clk`` period
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - Clock-to-output of an LVT scan flop
+     - about -80
+   * - Setup time of the capturing flop
+     - about -35
+   * - Left for logic and wire before derating
+     - 855
+   * - Logic and wire after 5% OCV (855 / 1.05)
+     - about 814
+
+The release's path took 924 ps of logic and wire at SS (run F8), so the grade
+needs that path about 12% faster with the same logic. Each path class of the
+release's report is carried to 1 GHz below at its own loss. ``core_clk``
+paths, the ``md_`` and ``col_`` port paths and the crossings between the two
+clocks lose 111 ps. ``axi_clk`` paths and the ``axil_`` port paths lose
+222 ps, since that period falls from 2,222 to 2,000 ps. The slacks are those
+of release 1.0's final database on sign-off's corrected extraction (run X2),
+which are up to 10 ps below run F8's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 12 12
+
+   * - Class
+     - Worst path at 1.111 ns
+     - Slack (ps)
+     - Loss (ps)
+     - At 1 GHz (ps)
+   * - Lane compute cycle
+     - ``bank[3].lane.compute_gap_limit[0]`` to ``result_state[69]``
+     - +10.5
+     - 111
+     - -100.5
+   * - Register to macro
+     - ``bank[1].queue.read_pointer[2]`` to ``bank[1].flow_state.macro``
+     - +42.5
+     - 111
+     - -68.5
+   * - ``col_tready`` input
+     - ``col_tready`` to ``collector.ready``
+     - +70.5
+     - 111
+     - -40.5
+   * - Macro to register
+     - ``hist.histogram[0].ram.macro`` to ``hist.update_value[0][59]``
+     - +99.3
+     - 111
+     - -11.7
+   * - Reset-gated collector outputs
+     - ``collector.rst_n_sync`` to ``col_tvalid`` (``col_req_ready`` alike)
+     - +105.6
+     - 111
+     - -5.4
+   * - ``axi_clk`` to ``core_clk``
+     - ``bank[0].lane.threshold[120]`` to ``bank[1].lane.read_threshold[17]``
+     - +332.5
+     - 111
+     - +221.5
+   * - ``core_clk`` to ``axi_clk``
+     - ``csr.hist_rsp_tag[1]`` to ``axil_rdata[6]``
+     - +422.5
+     - 111
+     - +311.5
+   * - ``md_`` outputs, inputs
+     - ``md_ready``, ``md_valid`` and ``md_data``
+     - +306.1, +336.7
+     - 111
+     - +195.1, +225.7
+   * - ``axil_`` inputs
+     - to the AXI4-Lite registers
+     - +791.3
+     - 222
+     - +569.3
+   * - ``axil_`` outputs
+     - from the AXI4-Lite registers
+     - +891.3
+     - 222
+     - +669.3
+   * - ``axi_clk`` register to register
+     - ``csr.read_address[3]`` to ``axil_rdata[2]``
+     - +1,384.7
+     - 222
+     - +1,162.7
+
+Five classes fail at 1 GHz on the release's implementation, all on
+``core_clk``. Each needs its own source of speed:
+
+- The lane compute cycle needs about 100 ps. Most of its cells were RVT: ABC
+  maps with the LVT and RVT libraries and takes RVT wherever it meets the
+  clock (18 of its 22 cells). The grade maps its logic to LVT alone, which is
+  not limited, and leaves SLVT to setup repair within 32% of cells.
+- Register to macro needs about 70 ps. The address path is the same kind of
+  logic as the lane's and gains the same way. The early macro clock of the
+  release (40 ps ahead of the flops' mean) is taken from this class, so it
+  is the setting that trades these paths against hold at the macro inputs.
+- ``col_tready`` and the reset-gated outputs have only the 550 ps and 600 ps
+  port budgets to share with their own logic, which do not shrink with the
+  clock. They need LVT gates and buffers close to the east edge, and the
+  reset fanout of ``collector.rst_n_sync`` split so that the output gates sit
+  on a short branch.
+- Macro to register needs about 12 ps, from the carry adder behind the
+  histogram read in LVT.
+
+Corrected extraction costs about 6 ps more on each of them, which the X2
+figures above already contain.
+
+Implementation of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the release's stage scripts, with its settings in
+``grades/1ghz/config.mk`` and its constraints in
+``constraints/bseg_1ghz_func.sdc`` and ``constraints/bseg_1ghz_shift.sdc``.
+These are the release's constraints with the new periods and the reset bound
+of one core cycle (1,000 ps). Every exception keeps the release's reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Stage
+     - Setting
+     - Reason
+   * - sources
+     - release 1.0's RTL and bench with ``eco/size_bins/*.patch``
+     - Release 1.1's function and bench, unchanged.
+   * - synthesis
+     - ``CLOCK_PERIOD_PS`` 1000, ``SYNTH_MAP_VT`` L
+     - Logic maps to LVT alone. The flow still reads RVT (clock gates, taps,
+       the ``axi_clk`` delay buffers and the port driver) and SLVT (setup
+       repair only), in the release's order.
+   * - floorplan, grid
+     - release 1.0's script and settings
+     - The outline, keep-out, pins, macros and M7 straps come out equal to
+       the release's, which the floorplan check holds against release 1.1's
+       final database.
+   * - placement, tree, routing, ECO
+     - release 1.0's scripts and settings
+     - Repair at each stage against the 1,000 ps constraints.
+
+Synthesis showed why the release's lane was mostly RVT. ABC drops the first
+liberty file that it is given when that file holds fewer than three cell
+classes, and the release's list starts with the LVT buffer and inverter file.
+The release's netlist therefore buffers in RVT alone, and its logic takes RVT
+wherever the timing allowed it. With LVT alone the mapping would have had no
+buffer or inverter at all, so the grade's mapping list puts the buffer file
+last. ABC's own delay estimate fell from 1,157 ps to 917 ps, for 42,869 cells
+against 41,635.

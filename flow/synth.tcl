@@ -88,8 +88,29 @@ set abc_scripts {
   noabc_delay {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
   adder_cells {+strash;&get -n;&st;&dch;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c}
 }
+# A grade can map the logic to fewer flavors than it reads (SYNTH_MAP_VT).
+# ABC drops a first library of only two cell classes, so there the buffer
+# and inverter files go last. In the release's order the LVT ones are the
+# first file, and ABC buffers in RVT alone.
+if {[info exists ::env(SYNTH_MAP_VT)]} {
+  set map_tags [lmap vt $::env(SYNTH_MAP_VT) {dict get {L LVT R RVT SL SLVT} $vt}]
+  set logic_libs {}
+  set buffer_libs {}
+  foreach lib $cell_libs {
+    lassign [split [file tail $lib] _] - group tag
+    if {$tag ni $map_tags} continue
+    if {$group eq "INVBUF"} {
+      lappend buffer_libs $lib
+    } else {
+      lappend logic_libs $lib
+    }
+  }
+  set map_libs [concat $logic_libs $buffer_libs]
+} else {
+  set map_libs $cell_libs
+}
 set liberty_args {}
-foreach lib $cell_libs {
+foreach lib $map_libs {
   lappend liberty_args -liberty $lib
 }
 abc -script [dict get $abc_scripts $strategy] {*}$liberty_args {*}$dont_use_args \

@@ -61,8 +61,16 @@ verdict [expr {abs([um [$core dx]] - $::env(CORE_WIDTH)) < 0.001 && abs([um [$co
   "frozen outline" [format "core %.3f x %.3f um" [um [$core dx]] [um [$core dy]]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $netlist_area / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] "utilization" \
-  [format "%.2f%% of the core from the scan netlist" $utilization]
+# A grade keeps the release's outline, so its own netlist's utilization is
+# reported and not held to the target.
+set reference_odb [expr {[info exists ::env(REFERENCE_ODB)] ? $::env(REFERENCE_ODB) : ""}]
+set notes {}
+if {$reference_odb eq ""} {
+  verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] "utilization" \
+    [format "%.2f%% of the core from the scan netlist" $utilization]
+} else {
+  lappend notes [format "utilization: %.2f%% of the core from the scan netlist, not held on the release's outline" $utilization]
+}
 
 # keep-out: blockage, routing obstructions, nothing placed in it
 set keepout_box [list [expr {[$die xMax] - round($keepout * $dbu)}] [expr {[$die yMax] - round($keepout * $dbu)}] \
@@ -315,7 +323,69 @@ set routing_layers [$tech getRoutingLayerCount]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 verdict [expr {$routing_layers == $top_level}] "routing layers" "$routing_layers in the stack, the top one $top_layer"
 
+# outline, keep-out, pins and M7 straps against the release's final database
+proc boxes_of {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set shapes [dict create]
+  dict set shapes outline [list die [[$block getDieArea] ll] [[$block getDieArea] ur] core [[$block getCoreArea] ll] [[$block getCoreArea] ur]]
+  foreach bterm [$block getBTerms] {
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set shapes "pin [$bterm getName]" [lsort $pins]
+  }
+  set keepout {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend keepout [list placement [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend keepout [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict set shapes keepout [lsort $keepout]
+  foreach net {VDD VSS} {
+    set straps {}
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} {
+      dict set shapes "M7 straps $net" missing
+      continue
+    }
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    dict set shapes "M7 straps $net" [lsort $straps]
+  }
+  return $shapes
+}
+if {$reference_odb ne ""} {
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $reference_odb
+  set reference [boxes_of [[$reference_db getChip] getBlock]]
+  set own [boxes_of $block]
+  set differing {}
+  foreach key [lsort -unique [concat [dict keys $reference] [dict keys $own]]] {
+    if {![dict exists $reference $key] || ![dict exists $own $key]
+        || [dict get $reference $key] ne [dict get $own $key]} {
+      lappend differing $key
+    }
+  }
+  verdict [expr {![llength $differing]}] "release outline, keep-out, pins and M7 straps" \
+    "[llength $differing] of [dict size $reference] differ from [file tail $reference_odb] [lrange $differing 0 4]"
+  odb::dbDatabase_destroy $reference_db
+}
+
 # verdict
+foreach line $notes { puts "NOTE $line" }
 foreach line $passes { puts "PASS $line" }
 foreach line $failures { puts "FAIL $line" }
 if {[llength $failures]} {
