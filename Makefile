@@ -127,7 +127,18 @@ ir: $(PLACE_ODB)
 
 # clock tree
 CTS_ODB := $(BUILD)/cts/$(DESIGN_NAME).odb
-$(eval $(call digest,cts,flow/cts.tcl $(COMMON) $(PLACE_ODB),,$(PLACE_ODB)))
+# A grade's tree keeps its sink clusters within 30 um and buffers every 50 um:
+# with the defaults, level-six buffers near the middle drove leaf buffers up
+# to 113 um away, and the collector's port registers came 64 ps after the
+# mean at SS (run A1). Built on A1's placement, these options put them 31 ps
+# after it and the whole tree's skew fell from 121 to 65 ps.
+CTS_SETTINGS :=
+ifneq ($(GRADE),)
+GRADE_CTS_ARGS := -sink_clustering_max_diameter 30 -distance_between_buffers 50
+$(CTS_ODB): export CTS_EXTRA_ARGS := $(GRADE_CTS_ARGS)
+CTS_SETTINGS := CTS_EXTRA_ARGS=$(GRADE_CTS_ARGS)
+endif
+$(eval $(call digest,cts,flow/cts.tcl $(COMMON) $(PLACE_ODB),$(CTS_SETTINGS),$(PLACE_ODB)))
 $(CTS_ODB): $(BUILD)/cts/inputs.sha256
 	$(call openroad_stage,flow/cts.tcl,$(@D)/cts.log)
 cts: $(CTS_ODB)
@@ -140,8 +151,18 @@ $(ROUTE_ODB): $(BUILD)/route/inputs.sha256
 route: $(ROUTE_ODB)
 
 # timing ECO on the routed database
+# A grade's round takes the minimum input delays from sign-off's reference
+# register at FF, where the two-corner view read the port paths' hold up to
+# 44 ps too well (run A1).
 ECO_ODB := $(BUILD)/eco/$(DESIGN_NAME).odb
-$(eval $(call digest,eco,flow/extract.tcl flow/eco.tcl $(COMMON) $(ROUTE_ODB),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER),$(ROUTE_ODB)))
+ifneq ($(GRADE),)
+GRADE_HOLD_CORNER := FF
+$(ECO_ODB): export ECO_HOLD_CORNER := $(GRADE_HOLD_CORNER)
+ECO_SETTINGS := MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_HOLD_CORNER=$(GRADE_HOLD_CORNER)
+else
+ECO_SETTINGS := MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+endif
+$(eval $(call digest,eco,flow/extract.tcl flow/eco.tcl $(COMMON) $(ROUTE_ODB),$(ECO_SETTINGS),$(ROUTE_ODB)))
 $(ECO_ODB): $(BUILD)/eco/inputs.sha256
 	$(call openroad_stage,flow/extract.tcl,$(@D)/extract.log)
 	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log)

@@ -4,6 +4,11 @@
 create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
 create_clock -name axi_clk -period 10000 -waveform {0 5000} [get_ports axi_clk]
 
+# Every pin of the clock trees stays under 150 ps at every corner, so that
+# the tree's edges use at most 15% of the core cycle; make signoff measures
+# it at each corner and mode.
+set_max_transition -clock_path 150 [all_clocks]
+
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

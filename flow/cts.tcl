@@ -21,8 +21,10 @@ foreach inst [$block getInsts] {
 }
 
 # tree
+# A grade can add options of the tree builder (CTS_EXTRA_ARGS).
+set extra_args [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$extra_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -104,7 +106,9 @@ set taps_by_macro [dict create]
 foreach iterm $macro_clock_pins {
   dict lappend taps_by_macro [[$iterm getInst] getName] $iterm
 }
-set tap_master [$db findMaster BUFx4_ASAP7_75t_L]
+# A grade can drive the taps harder (MACRO_TAP_BUFFER).
+set tap_buffer [expr {[info exists ::env(MACRO_TAP_BUFFER)] ? $::env(MACRO_TAP_BUFFER) : "BUFx4_ASAP7_75t_L"}]
+set tap_master [$db findMaster $tap_buffer]
 set taps [dict create]
 set index 0
 dict for {macro_name iterms} $taps_by_macro {

@@ -19,7 +19,15 @@ CLOCK_PERIOD_PS = 1000
 SYNTH_MAP_VT = L
 export SYNTH_MAP_VT
 
+# clock tree: BUFx4 taps drove the histogram macros' two clock pins with
+# 163 ps edges at SS (run A1), over the 150 ps clock-path limit
+MACRO_TAP_BUFFER = BUFx8_ASAP7_75t_L
+export MACRO_TAP_BUFFER
+
 # own checks: outline, keep-out, pins and M7 straps held to release 1.1's
 # final database
 REFERENCE_ODB ?= build/flow/size_bins/final/bseg.odb
 export REFERENCE_ODB
+
+# the clock-path slew limit of the grade's constraints
+CLOCK_SLEW_LIMIT_PS = 150
