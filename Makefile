@@ -169,9 +169,29 @@ $(ECO_ODB): $(BUILD)/eco/inputs.sha256
 	@cat $(@D)/eco.txt
 eco: $(ECO_ODB)
 
+# A grade's last setup misses are repaired by flavor swaps on the routed
+# database, on its own extraction: a full round on the grade rerouted a
+# col_tready path around an RVT delay cell, 35 ps over at SS (run A3).
+FINISH_START := $(ECO_ODB)
+ifneq ($(GRADE),)
+SWAP_ODB := $(BUILD)/swap/$(DESIGN_NAME).odb
+SWAP_START := $(ECO_ODB)
+$(eval $(call digest,swap,flow/extract.tcl flow/vt_swap.tcl $(COMMON) $(ECO_ODB),,$(ECO_ODB)))
+$(SWAP_ODB): $(BUILD)/swap/inputs.sha256
+	@mkdir -p $(@D)
+	ROUTE_ODB=$(SWAP_START) OUT_DIR=$(CURDIR)/$(@D) $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -40 $(@D)/extract.log; exit 1; }
+	SWAP_START_ODB=$(SWAP_START) OUT_DIR=$(CURDIR)/$(@D) $(OPENROAD) flow/vt_swap.tcl > $(@D)/vt_swap.log 2>&1 \
+	  || { tail -40 $(@D)/vt_swap.log; exit 1; }
+	@if grep -E '\[WARNING STA-03(49|5[0-9]|6[0-9])\]' $(@D)/vt_swap.log; then echo "$(@D)/vt_swap.log: a constraint matches nothing"; exit 1; fi
+	@cat $(@D)/vt_swap.txt
+FINISH_START := $(SWAP_ODB)
+$(BUILD)/final/$(DESIGN_NAME).odb: export ECO_ODB := $(SWAP_ODB)
+endif
+
 # fill, final database and hand-off views
 FINAL_ODB := $(BUILD)/final/$(DESIGN_NAME).odb
-$(eval $(call digest,final,flow/finish.tcl scripts/grid_tracks.tcl scripts/clock_report.tcl $(COMMON) $(ECO_ODB),,$(ECO_ODB)))
+$(eval $(call digest,final,flow/finish.tcl scripts/grid_tracks.tcl scripts/clock_report.tcl $(COMMON) $(FINISH_START),,$(FINISH_START)))
 $(FINAL_ODB): $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,flow/finish.tcl,$(@D)/finish.log)
 finish: $(FINAL_ODB)

@@ -320,7 +320,8 @@ in the plan. The grade keeps release 1.1's RTL, so no RTL change was reviewed.
      - The plan carries every class at its own loss and treats the
        reset-gated outputs as a class (specification, Timing budget at
        1 GHz).
-     - The grade's placed and routed path reports per class (run A1)
+     - The grade's placed, routed and signed-off path reports (runs A1
+       and A3)
    * - G2
      - If three attempts miss 1 GHz, the setup row stands in
        ``signoff/pending``, so the grade's release run fails by
@@ -331,7 +332,8 @@ in the plan. The grade keeps release 1.1's RTL, so no RTL change was reviewed.
        for the grade only while its setup row is the only row of
        ``signoff/pending``. The grade's release run is made and recorded
        either way, and the README says when the grade is not signed off.
-     - ``make signoff`` and the grade's release run
+     - ``make signoff`` (its check of the grade's verdict and pending
+       rows) and the grade's release run, which is still to be made
    * - G3
      - The locked row ``*`` lets any item be listed, so an RTL change that
        broke a bench run could be listed and land.
@@ -341,7 +343,7 @@ in the plan. The grade keeps release 1.1's RTL, so no RTL change was reviewed.
        is cured by changing the RTL back. The bench also fixes the
        histogram macros' word layout (``high_word``).
      - The locked bench, coverage and mutants in the grade's sign-off on its
-       RTL, which is release 1.1's unchanged
+       RTL, which is release 1.1's unchanged (runs A1 and A3)
    * - G4
      - The M7 straps are the block's VDD and VSS pins (12 a rail at a
        21.6 um pitch), so a free grid would change the abstract LEF's
@@ -351,11 +353,11 @@ in the plan. The grade keeps release 1.1's RTL, so no RTL change was reviewed.
        change below M7 only.
      - The floorplan check against release 1.1's final database (outline,
        keep-out, pins, M7 straps), and the LEF diff of the integration
-       notes, which names VDD and VSS
+       notes, which names VDD and VSS (run A3)
    * - G5
      - Each DRC draw checks 104 of 520 windows, so two more draws leave
        about 41% of a new layout unchecked.
      - Minor
      - Further draws with other seeds until their union covers at least
        90% of the windows; the union is recorded and the rest listed.
-     - ``make drc_draws`` on the grade's final database
+     - ``make drc_draws`` on the grade's final database (run A3)

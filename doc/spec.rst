@@ -1137,9 +1137,25 @@ of one core cycle (1,000 ps). Every exception keeps the release's reason.
      - The outline, keep-out, pins, macros and M7 straps come out equal to
        the release's, which the floorplan check holds against release 1.1's
        final database.
-   * - placement, tree, routing, ECO
+   * - placement, routing
      - release 1.0's scripts and settings
      - Repair at each stage against the 1,000 ps constraints.
+   * - clock tree
+     - sink clusters within 30 um, a buffer every 50 um, BUFx8 macro taps
+     - With the tree builder's defaults the level-six buffers stood near the
+       middle and drove leaf buffers up to 113 um away. The collector's port
+       registers were then clocked 56 ps after the mean at SS in sign-off,
+       over the 50 ps port-skew bar, and BUFx4 taps gave the histogram
+       macros' two clock pins 163 ps edges (run A1).
+   * - ECO round
+     - minimum input delays from sign-off's FF reference register
+     - The two-corner session counts the port budgets from the register
+       nearest the mean at both corners, which the grade's tree put 44 ps
+       after the FF mean. Hold on ``col_tready`` then read +16.4 ps in the
+       flow and -22.8 ps in sign-off (run A1).
+
+The grade's constraints also limit every clock-tree pin to 150 ps of slew,
+15% of the cycle, and ``make signoff`` measures it at each corner and mode.
 
 Synthesis showed why the release's lane was mostly RVT. ABC drops the first
 liberty file that it is given when that file holds fewer than three cell

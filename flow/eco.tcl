@@ -30,6 +30,9 @@ if {[info exists ::env(ECO_HOLD_CORNER)]} {
   proc arrival_at {pin clock corner} {
     return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock $corner]]
   }
+  # Arrivals are read as they stand, so bring timing up to date on the new
+  # parasitics first.
+  sta::worst_slack_cmd max
   write_sdc $::env(OUT_DIR)/constraints_before.sdc
   set handle [open $::env(OUT_DIR)/constraints_before.sdc]
   set constraints [split [read $handle] \n]

@@ -334,3 +334,21 @@ folder, one file per run.
      - 0
      - 0
      - 7,700 and 7,702
+   * - A1
+     - 1 GHz grade, logic in LVT: routed and signed off in the dev build; setup met, hold at FF and port skew fail on the collector
+     - 16
+     - +15.4
+     - 0
+     - -22.8 (FF)
+     - 0
+     - 0
+     - 7,789 (49,460 placed cells)
+   * - A2
+     - 1 GHz grade with BUFx8 macro taps and the 150 ps clock-path limit: stopped in routing, its tree put the collector's registers 84 ps after the mean (estimate)
+     - 16
+     - -1.0 (tree)
+     -
+     - -0.8 (tree)
+     -
+     -
+     -

@@ -29,7 +29,15 @@ def main():
     if difference:
         print(f"FAIL abstract: {sum(1 for line in difference if line[:1] in '+-') - 2} lines differ")
         sys.exit(1)
-    print(f"PASS abstract: outline, {before_pins} pins and obstructions the same")
+    supplies = []
+    for name in ("VDD", "VSS"):
+        block = re.search(rf"  PIN {name}\n.*?\n  END {name}\n", "".join(after), re.S)
+        if not block:
+            sys.exit(f"abstract_diff: no supply pin {name} in {sys.argv[2]}")
+        rects = re.findall(r"RECT ([\d. ]+) ;", block.group(0))
+        layers = sorted(set(re.findall(r"LAYER (\S+) ;", block.group(0))))
+        supplies.append(f"{name} {len(rects)} shapes on {' '.join(layers)}")
+    print(f"PASS abstract: outline, {before_pins} pins and obstructions the same; {', '.join(supplies)} the same")
 
 
 if __name__ == "__main__":

@@ -182,16 +182,23 @@ Test command (what CI runs):
 
 This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants` and the
 four-state reset check with its self-test, and `signoff run signoff/bseg_size_bins.toml --only
-lock,design,bench` on the patched design of release 1.1, beside the flow from synthesis through
-placement with the floorplan and scan target check, then `signoff run --early` on the placed
-database. It took 20 minutes 46 seconds here through `.ci/run` with an empty `HOME` and
-`THREADS=4` at commit `569c0b9`, beside an eight-thread flow run.
+lock,design,bench` on the patched design of release 1.1, beside release 1.0's flow from
+synthesis through placement with the floorplan and scan target check and the 1 GHz grade's
+flow through global placement. Then `signoff run --early` judges both placed databases, and
+the grade's floorplan check holds its outline, keep-out, pins and M7 straps to release 1.0's
+placed database. It took 21 minutes 30 seconds here through `.ci/run` with an empty `HOME`
+and `THREADS=4` at commit `1d49e30`, beside an eight-thread flow run. CI leaves to `make
+signoff` the grade's clock tree, routing, sign-off and own checks, and everything after
+placement of both releases.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views, release
-1.0 and the ECO of release 1.1, runs the whole sign-off of both configurations side by side and
-the project's own checks on both final databases (floorplan and scan targets, four-state reset
-check and scan shift simulation on the final netlist, SLVT share, GDS layer audit, and `make
-formal`), and fails on anything short of SIGNOFF PASS. `make signoff RECORD=--record` also
+1.0, the ECO of release 1.1 and the 1 GHz grade (the releases and the grade side by side), runs
+the whole sign-off of the three configurations side by side and the project's own checks on
+every final database (floorplan and scan targets, four-state reset check and scan shift
+simulation on the final netlist, SLVT share, GDS layer audit, `make formal`, and for the grade
+also the clock slew at every clock-tree pin and the histogram proofs on its RTL), and fails on
+anything short of SIGNOFF PASS. The grade alone may end SIGNOFF OPEN, and only while its setup
+row is the only row of `signoff/pending`. `make signoff RECORD=--record` also
 renews `runs/signoff.csv`. The stages of release 1.0 are `synth`, `scan`, `floorplan`, `pdn`,
 `place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, each with its database under
 `build/flow/`. The ECO's stages (sources, synthesis, cones, patch, route, corners, database,
@@ -203,7 +210,10 @@ a link to a scratch folder before the first run if the checkout is small. `make 
 the SymbiYosys proofs of the histogram and collector properties, their false twins and the two
 tasks with mutant 0's flush order, 39 minutes with `-j 4` beside other work (run M9), and `make
 formal_size_bins` runs the histogram proofs on the patched RTL of release 1.1 (33 minutes with
-`-j 5`, run M10). After `make signoff`,
+`-j 5`, run M10). `make GRADE=1ghz` runs any stage or check of the 1 GHz grade in `build/1ghz/`
+with the settings of `grades/1ghz/config.mk`, and `make drc_draws` runs twelve further DRC
+draws on the grade's final database side by side and lists the windows that their union
+leaves unchecked. After `make signoff`,
 `make paths` writes the worst path of each class and the worst slack of each port group at SS
 and FF on the sign-off run's parasitics and constraints (`build/signoff/flow/paths_*.txt`).
 
@@ -224,10 +234,11 @@ integration notes describe them and what they leave out. The stack-trimming scri
 | `tb/` | testbench, reference model, plain-write macro models |
 | `tests/` | the project's own check benches |
 | `formal/` | SymbiYosys proof benches |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, of the releases and of the grade |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
-| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, path report, GDS layers, layout picture, integration tables |
+| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, clock slew, path report, GDS layers, DRC window union, layout picture, integration tables |
 | `eco/size_bins/` | the ECO of release 1.1: RTL and bench patches, the patched design's description, cone, patch, route, corner repair and report scripts |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits, pending list |
+| `grades/1ghz/` | the 1 GHz grade: its settings and design description |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO and of the grade, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, records and the sign-off record `signoff.csv` |
