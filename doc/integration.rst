@@ -485,6 +485,66 @@ The ``md_*`` and ``col_*`` arcs and the clock tree paths move by less than
 1 ps. The models of release 1.1 also carry ``pg_pin`` groups for ``VDD`` and
 ``VSS``, because its database was read back from DEF with its supply nets.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade has release 1.1's behaviour at ``core_clk`` 1.000 ns and
+``axi_clk`` 2.000 ns (interface specification), on the same outline,
+keep-out and pins, so it drops into release 1.1's place on the chip. ``make
+GRADE=1ghz views`` writes its views into ``build/1ghz/views/`` with the same
+files as above, and ``bseg_func.sdc`` and ``bseg_shift.sdc`` carry its
+periods and its 150 ps clock-path slew limit. The figures below come from
+run A3 in the dev build, whose database the grade's release run is still to
+rebuild.
+
+.. code-block:: text
+
+   python3 scripts/abstract_diff.py build/flow/size_bins/views/bseg.lef build/1ghz/views/bseg.lef
+   PASS abstract: outline, 338 pins and obstructions the same; VDD 12 shapes on M7, VSS 12 shapes on M7 the same
+
+The M7 straps are the block's ``VDD`` and ``VSS`` pins, 12 a rail at a
+21.6 um pitch, so the chip's grid lands on the grade exactly as on release
+1.1. The same comparison fails on a copy of the grade's LEF with one ``VSS``
+strap 0.1 um wider.
+
+The Liberty models of the grade time its ports at 1 GHz. Their worst slack
+against the port budgets, which keep the release's values in ps, with the
+release 1.1 models (run F12) for comparison:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - Input setup at SS, 1.1 / grade (ps)
+     - Output setup at SS, 1.1 / grade (ps)
+     - Input hold at FF, grade (ps)
+   * - ``md_``
+     - 398.5 / 277.2
+     - 311.7 / 162.8
+     - 60.6
+   * - ``col_``
+     - 133.0 / 68.5
+     - 105.9 / 55.0
+     - 48.9
+   * - ``axil_``
+     - 854.7 / 560.9
+     - 887.2 / 639.2
+     - 27.1
+   * - ``scan_``
+     - 472.8 / 325.5
+     - 299.2 / 170.0
+     - 45.6
+
+The collector's port paths lose about 50 ps each way, less than the 111 ps
+that the period falls, because the grade's logic is LVT.
+
+At 1 GHz the macro power estimates of the specification scale by 10/9 (4.45,
+3.34 and 2.23 mW). Fed along every M7 strap as for the releases, the grade's
+static drop in sign-off is 1.86% on VDD and 1.82% on VSS (run A3), within the
+3% of each rail, and the chip's share of the budget shrinks by the same
+0.2 points against release 1.1.
+
 Estimates
 ---------
 

@@ -352,3 +352,12 @@ folder, one file per run.
      -
      -
      -
+   * - A3
+     - 1 GHz grade with the compact tree, the FF hold reference and a flavor swap of 7 cells: sign-off timing passes at 1.000 ns; the own clock-slew check fails at SS (160.1 ps)
+     - 16
+     - +4.7
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 48,107 placed cells

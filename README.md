@@ -15,6 +15,12 @@ was made as an ECO on release 1.0's final database (specification, Release 1.1:
 size-histogram ECO). Release 1.0's RTL, testbench, constraints and flow scripts are unchanged,
 and `make` still rebuilds its database.
 
+A 1 GHz grade of release 1.1 is in progress: release 1.1's RTL and bench unchanged, on release
+1.0's outline, keep-out and pins, built by the same scripts with its own settings
+(`grades/1ghz/`, specification, 1 GHz grade). It is not signed off and not released. Its best
+database (run A3, dev build) passes sign-off's timing at 1.000 ns in every mode and corner,
+and one own check fails on it (see below).
+
 ![Floorplan of the final database](doc/bseg_layout.png)
 
 The picture is drawn by `make picture` from the final database of release 1.1 (run F12): the
@@ -59,16 +65,47 @@ and out of the macros is an estimate, and so is the macro power.
 | ECO: nets rerouted | at most 1,000 (about 2% of the nets) | 246 |
 | histogram pending-carry count | never wraps | proved for all 192 bins on the patched RTL (`make formal_size_bins`, run M10) and on release 1.0's (`make formal`, runs M8 and F12) |
 
+## 1 GHz grade, run A3 (not signed off)
+
+Figures from `signoff run signoff/bseg_1ghz.toml -D build=build/1ghz_a2 --record` on run A3's
+final database in the dev build (record `runs/a3_grade_tree.rst`), not from an empty build
+folder. The grade's release run (release 2.0) has not been made.
+
+| target | required | measured (run A3) |
+|---|---|---|
+| core clock, setup at SS | 1.000 ns, slack >= 0, every mode | +4.7 ps (`func`, `col_tready` to the collector's skid registers), +5,497.1 ps (`shift`) |
+| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +7.2 ps at FF, +12.1 ps at TT, +12.2 ps at SS |
+| port skew | within 50 ps of the mean (5% of the period) | PORTSKEW_A3 |
+| clock slew, every clock-tree pin | at most 150 ps at every corner and mode (the grade's SDC) | fails at SS: 160.1 ps at the root buffer's input, 151.0 ps at the second root's; TT 133.9 ps, FF 127.7 ps |
+| outline, keep-out, pins, M7 straps | release 1.1's | equal (floorplan check against release 1.1's final database; abstract LEF the same) |
+| utilization | reported | 53.23% of the core from the grade's scan netlist (release 1.1: 53.05%, release 1.0: 52.99%) |
+| SLVT share | at most 32% of cells | 134 of 48,107 (0.3%) |
+| grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% (release 1.0's grid) |
+| scan, four-state reset, GDS layers | as the releases | 8 chains (5 x 1,383, 2 x 1,382, 401) shift; 4,040 reset checks pass; no shapes on M8, M9 or their vias |
+| function | release 1.1's bench, locked | REST_A3 |
+
 ## What is closed and what is open
 
 **Status: release 1.1 (commit `86843a4`, run F12) is signed off. `make signoff` from an
 empty build folder gave SIGNOFF PASS for release 1.0 and for the ECO of release 1.1, with
 every own check passing, and the release run of `signoff/bseg_size_bins.toml` passed.
 `signoff/pending` is empty. Release 1.0 (commit `2d37df7`, runs F10 and F11) stays signed off,
-and its final database is rebuilt byte for byte.**
+and its final database is rebuilt byte for byte. Both releases pass again with sign-off
+extracting on the seven-layer rules (run X2). The 1 GHz grade is not signed off: its run A3
+fails the own clock-slew check at SS, its DRC draws and release run have not been made, and
+`make signoff`, which now judges the grade beside the releases, has not been run since it
+took the grade in.**
 
 Closed:
 
+- The 1 GHz grade's timing: run A3 passes sign-off's slack, clocks (port skew within 50 ps)
+  and electrical groups at 1.000 ns, with the logic mapped to LVT, a tree with compact sink
+  clusters, an ECO round that counts minimum input delays from sign-off's FF reference, and a
+  flavor swap of 7 cells on the routed database (runs A1 and A3). No RTL change was needed.
+- The grade's own checks that pass on run A3: floorplan and scan targets with the outline,
+  keep-out, pins and M7 straps held to release 1.1's, four-state reset, scan shift through all
+  8 chains, SLVT share, GDS layer audit, and the histogram proofs on its RTL (87 proved, 8
+  false twins fail, `make GRADE=1ghz formal_grade`, 29 minutes at `-j 5`).
 - The size-histogram ECO (runs E1, E2 and F12). The patched RTL is resynthesized by release
   1.0's script, the fan-in cones of the seven changed registers are copied into release 1.0's
   final database (92 cells added, reusing 22 equal cells already there), 58 dead gates are
@@ -109,6 +146,24 @@ Closed:
 
 Open:
 
+- The 1 GHz grade's clock-slew check fails at SS on run A3: the `core_clk` port net runs from
+  the pin on the south edge to two root buffers up to 130 um away, and their inputs see 160.1
+  and 151.0 ps from the port's BUFx4 driver, over the 150 ps limit of the grade's constraints.
+  A buffer at the pin, as `axi_clk` already has, is the planned fix; it needs the tree and
+  routing again.
+- The grade's DRC draws (`make drc_draws`, twelve seeds) were started on run A3 and stopped
+  after about 17 of each draw's 104 windows, since at one thread a draw takes over an hour
+  here. Only sign-off's default draw of 104 of 520 windows has been run on the grade's layout.
+- Release 2.0 (a fresh clone, an empty build folder, `make signoff`, then `signoff run
+  signoff/bseg_1ghz.toml --release`) has not been made. Release 1.0's final database has not
+  been rebuilt since `flow/synth.tcl`, `flow/cts.tcl` and `flow/eco.tcl` took the grade's
+  settings, which leave the release's commands as they were; release 1.0's netlist from the
+  changed synthesis script is byte for byte the same.
+- The grade's run A3 was built in `build/1ghz_a2`, not in `build/1ghz`, and not from an empty
+  folder. Its ECO round reports its reference move with a wrong sign in the wording ("-9.9 ps
+  earlier" means 9.9 ps later).
+- The grade's ECO-round and tree settings (`GRADE_HOLD_CORNER`, `GRADE_CTS_ARGS`) stand in
+  the Makefile's grade block and not in `grades/1ghz/config.mk`.
 - Mutant 0 of the second draw still survives. Its flush order breaks the pending-carry bound
   on the proof bench, and the ports cannot give that schedule by our count of queue room (43
   waiting packets needed, about 41 possible), a margin of 2 or 3 packets that no tool has
