@@ -540,7 +540,7 @@ The collector's port paths lose about 50 ps each way, less than the 111 ps
 that the period falls, because the grade's logic is LVT.
 
 At 1 GHz the macro power estimates of the specification scale by 10/9 (4.45,
-3.34 and 2.23 mW). Fed along every M7 strap as for the releases, the grade's
+3.34 and 2.23 mW), and the sustained workload takes 90.6 mW at TT. Fed along every M7 strap as for the releases, the grade's
 static drop in sign-off is 1.86% on VDD and 1.82% on VSS (run A3), within the
 3% of each rail, and the chip's share of the budget shrinks by the same
 0.2 points against release 1.1.

@@ -1165,3 +1165,10 @@ wherever the timing allowed it. With LVT alone the mapping would have had no
 buffer or inverter at all, so the grade's mapping list puts the buffer file
 last. ABC's own delay estimate fell from 1,157 ps to 917 ps, for 42,869 cells
 against 41,635.
+
+In run A3 the grade needed no RTL change. Sign-off passed at 1.000 ns with
++4.7 ps of setup at SS, on ``col_tready`` to the collector's skid registers,
+the class that the plan gave the least room, and +7.2 ps of hold at FF. The
+lane compute cycle, which the plan put 100 ps short on the release's
+implementation, has +15.7 ps in LVT. The clock-slew limit is not yet
+met at the root of the tree (160.1 ps at SS in run A3).

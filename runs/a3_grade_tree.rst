@@ -133,6 +133,17 @@ the swapped database:
    PASS  electrical   13 of 13 items passed, 641 s
    PASS  slack        42 of 42 items passed, 645 s
    PASS  clocks       16 of 16 items passed, 1282 s
+   PASS  mutants      2 of 2 items passed, 2583 s
+   PASS  drc          3 of 3 items passed, 2594 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS bseg_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 43 minutes on 3 threads beside the DRC draws below. ``--record``
+wrote the grade's rows into ``runs/signoff.csv``. Coverage is 100% of lines
+and 98.6% of branches, the mutants 28 of 30 and 20 of 20, the workload
+1,000 packets per 1,000 cycles and 90.6 mW at TT, and 0 DRC markers lie
+beyond the rules that stock blocks break (35,227 in those) in the default
+draw.
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +161,9 @@ the swapped database:
    * - Hold slack at FF / TT / SS (ps)
      - -22.8 / -8.8 / +1.6
      - +7.2 / +12.1 / +12.2
-   * - Port skew
-     - 56.4 ps at SS, over 50
-     - within 50 ps
+   * - Clock skew, port skew (ps)
+     - 112.5, 56.4 (over 50)
+     - 87.7, 41.4
    * - Static drop, VDD / VSS
      - 1.86% / 1.83%
      - 1.86% / 1.82%

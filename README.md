@@ -18,8 +18,8 @@ and `make` still rebuilds its database.
 A 1 GHz grade of release 1.1 is in progress: release 1.1's RTL and bench unchanged, on release
 1.0's outline, keep-out and pins, built by the same scripts with its own settings
 (`grades/1ghz/`, specification, 1 GHz grade). It is not signed off and not released. Its best
-database (run A3, dev build) passes sign-off's timing at 1.000 ns in every mode and corner,
-and one own check fails on it (see below).
+database (run A3, dev build) has SIGNOFF PASS from `signoff/bseg_1ghz.toml` at 1.000 ns, and
+one own check, the clock slew at the tree's root, fails on it (see below).
 
 ![Floorplan of the final database](doc/bseg_layout.png)
 
@@ -73,16 +73,19 @@ folder. The grade's release run (release 2.0) has not been made.
 
 | target | required | measured (run A3) |
 |---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 groups passed), with `--record` |
 | core clock, setup at SS | 1.000 ns, slack >= 0, every mode | +4.7 ps (`func`, `col_tready` to the collector's skid registers), +5,497.1 ps (`shift`) |
 | hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +7.2 ps at FF, +12.1 ps at TT, +12.2 ps at SS |
-| port skew | within 50 ps of the mean (5% of the period) | PORTSKEW_A3 |
+| clock skew, port skew, clock slew (sign-off bars) | port registers within 50 ps of the mean | 87.7 ps at the registers, 41.4 ps at the port registers, 44.0 ps at the register clock pins |
 | clock slew, every clock-tree pin | at most 150 ps at every corner and mode (the grade's SDC) | fails at SS: 160.1 ps at the root buffer's input, 151.0 ps at the second root's; TT 133.9 ps, FF 127.7 ps |
 | outline, keep-out, pins, M7 straps | release 1.1's | equal (floorplan check against release 1.1's final database; abstract LEF the same) |
 | utilization | reported | 53.23% of the core from the grade's scan netlist (release 1.1: 53.05%, release 1.0: 52.99%) |
 | SLVT share | at most 32% of cells | 134 of 48,107 (0.3%) |
 | grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% (release 1.0's grid) |
 | scan, four-state reset, GDS layers | as the releases | 8 chains (5 x 1,383, 2 x 1,382, 401) shift; 4,040 reset checks pass; no shapes on M8, M9 or their vias |
-| function | release 1.1's bench, locked | REST_A3 |
+| function | release 1.1's bench, locked | every bench run passes on RTL and netlists; 1,000 packets per 1,000 cycles; coverage 100% lines, 98.6% branches; mutants 28 of 30, 20 of 20 |
+| static IR drop per rail | at most 3% | VDD 1.86%, VSS 1.82% (workload power 90.6 mW at TT) |
+| placed cells, routing, DRC, LVS | as the releases | 48,107 (limit 100,000); 0 router violations; 0 DRC beyond stock in the default draw of 104 of 520 windows; 0 opens, 0 shorts |
 
 ## What is closed and what is open
 
@@ -92,14 +95,16 @@ every own check passing, and the release run of `signoff/bseg_size_bins.toml` pa
 `signoff/pending` is empty. Release 1.0 (commit `2d37df7`, runs F10 and F11) stays signed off,
 and its final database is rebuilt byte for byte. Both releases pass again with sign-off
 extracting on the seven-layer rules (run X2). The 1 GHz grade is not signed off: its run A3
-fails the own clock-slew check at SS, its DRC draws and release run have not been made, and
+has SIGNOFF PASS from the command but fails the own clock-slew check at SS, its DRC draws and
+release run have not been made, and
 `make signoff`, which now judges the grade beside the releases, has not been run since it
 took the grade in.**
 
 Closed:
 
-- The 1 GHz grade's timing: run A3 passes sign-off's slack, clocks (port skew within 50 ps)
-  and electrical groups at 1.000 ns, with the logic mapped to LVT, a tree with compact sink
+- The 1 GHz grade's sign-off: run A3 has SIGNOFF PASS from `signoff/bseg_1ghz.toml`
+  (slack, clocks with port skew within 50 ps, electrical, function, equivalence, layout and
+  decks) at 1.000 ns, with the logic mapped to LVT, a tree with compact sink
   clusters, an ECO round that counts minimum input delays from sign-off's FF reference, and a
   flavor swap of 7 cells on the routed database (runs A1 and A3). No RTL change was needed.
 - The grade's own checks that pass on run A3: floorplan and scan targets with the outline,
