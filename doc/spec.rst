@@ -1153,6 +1153,12 @@ of one core cycle (1,000 ps). Every exception keeps the release's reason.
        nearest the mean at both corners, which the grade's tree put 44 ps
        after the FF mean. Hold on ``col_tready`` then read +16.4 ps in the
        flow and -22.8 ps in sign-off (run A1).
+   * - flavor swap
+     - cells on failing paths to a faster flavor of the same footprint
+     - The full round routed everything again and put RVT delay cells on
+       the ``col_tready`` fanout 35 ps over at SS (run A3). A swap changes
+       no wire, keeps 10 ps of hold on the cell's paths and goes on to
+       15 ps of setup, since sign-off read those port paths 10.9 ps worse.
 
 The grade's constraints also limit every clock-tree pin to 150 ps of slew,
 15% of the cycle, and ``make signoff`` measures it at each corner and mode.

@@ -34,8 +34,8 @@ Figures of release 1.1 come from run F12 (record `runs/f12_release_1_1.rst`): `m
 THREADS=8 RECORD=--record` in a fresh clone of commit `86843a4` with an empty build folder,
 which built release 1.0 and the ECO and judged both, then `signoff run
 signoff/bseg_size_bins.toml --release`. Timing, power and clock figures come from run X2
-(record `runs/x2_signoff_rules.rst`), which judged the same databases again with sign-off
-extracting on the flow's seven-layer rules. Timing rests on the abstract SRAM models, so slack into
+(record `runs/x2_signoff_rules.rst`, commit `e6385f2`), which judged the same databases again
+with sign-off extracting on the flow's seven-layer rules. Timing rests on the abstract SRAM models, so slack into
 and out of the macros is an estimate, and so is the macro power.
 
 | target | required | measured (run F12, release 1.1) |
@@ -68,8 +68,8 @@ and out of the macros is an estimate, and so is the macro power.
 ## 1 GHz grade, run A3 (not signed off)
 
 Figures from `signoff run signoff/bseg_1ghz.toml -D build=build/1ghz_a2 --record` on run A3's
-final database in the dev build (record `runs/a3_grade_tree.rst`), not from an empty build
-folder. The grade's release run (release 2.0) has not been made.
+final database in the dev build (record `runs/a3_grade_tree.rst`), built from the files of
+commit `9f073d5`, not from an empty build folder. The grade's release run (release 2.0) has not been made.
 
 | target | required | measured (run A3) |
 |---|---|---|
