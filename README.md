@@ -247,7 +247,8 @@ synthesis through placement with the floorplan and scan target check and the 1 G
 flow through global placement. Then `signoff run --early` judges both placed databases, and
 the grade's floorplan check holds its outline, keep-out, pins and M7 straps to release 1.0's
 placed database. It took 21 minutes 30 seconds here through `.ci/run` with an empty `HOME`
-and `THREADS=4` at commit `1d49e30`, beside an eight-thread flow run. CI leaves to `make
+and `THREADS=4` at commit `1d49e30`, beside an eight-thread flow run, and 14 minutes 56 seconds
+at commit `42abba6` beside a three-thread sign-off run. CI leaves to `make
 signoff` the grade's clock tree, routing, sign-off and own checks, and everything after
 placement of both releases.
 
