@@ -360,4 +360,5 @@ in the plan. The grade keeps release 1.1's RTL, so no RTL change was reviewed.
      - Minor
      - Further draws with other seeds until their union covers at least
        90% of the windows; the union is recorded and the rest listed.
-     - ``make drc_draws`` on the grade's final database (run A3)
+     - ``make drc_draws`` on the grade's final database; four draws so far
+       cover 39.8% (run A3)

@@ -202,12 +202,40 @@ again and was not done in this run.
 The abstract LEF equals release 1.1's, VDD and VSS included (integration
 notes, 1 GHz grade). The grid takes 14.1% of the M6 tracks and 6.3% of M7.
 
+DRC draws
+---------
+
+The twelve further draws of ``make drc_draws`` (one thread each) were started
+on this database beside the sign-off run and stopped after about 17 of the
+104 windows of each, since at that rate a draw would have taken over an hour.
+Three draws then ran alone, ``signoff run signoff/bseg_1ghz.toml --only drc
+--seed N -j 5`` for seeds 2, 3 and 4, 11 to 12 minutes each, and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 658 s
+           note: 35824 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 683 s
+           note: 37100 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 694 s
+           note: 37329 markers lie in 17 rules that stock blocks break too, and are not judged
+
+``scripts/drc_windows.py`` placed each draw's windows on the die's 26 x 20
+grid from their clipped via shapes (it fails on a folder without windows):
+
+.. code-block:: text
+
+   drc windows: 207 of 520 checked (39.8%) by 4 draws
+
+Any two draws share 45 to 56 windows, where independent draws of a fifth
+would share about 21, so the draws are not uniform and the union grows
+slowly. The 313 windows that no draw reached are listed in
+``build/signoff/a3b_1ghz_drc_windows.txt``. The grade's layout is therefore
+not shown clean beyond these 207 windows, short of the 90% planned.
+
 What this run did not show
 --------------------------
 
-The twelve further DRC draws of ``make drc_draws`` were started on this
-database and stopped after about 17 of the 104 windows of each, because each
-draw runs its windows one at a time and would have taken over an hour; no
-draw completed, so only sign-off's default draw covers this layout. The run
+The DRC union above covers 39.8% of the die. The run
 was made in the dev build, in ``build/1ghz_a2``, and not from an empty
 folder.

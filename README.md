@@ -156,9 +156,10 @@ Open:
   and 151.0 ps from the port's BUFx4 driver, over the 150 ps limit of the grade's constraints.
   A buffer at the pin, as `axi_clk` already has, is the planned fix; it needs the tree and
   routing again.
-- The grade's DRC draws (`make drc_draws`, twelve seeds) were started on run A3 and stopped
-  after about 17 of each draw's 104 windows, since at one thread a draw takes over an hour
-  here. Only sign-off's default draw of 104 of 520 windows has been run on the grade's layout.
+- The grade's layout is shown clean by the DRC deck on 207 of its 520 windows only (39.8%):
+  sign-off's default draw and seeds 2, 3 and 4 all pass, but any two draws share 45 to 56
+  windows, more than independent draws would, so the 90% union planned needs many more draws
+  (run A3). `make drc_draws` at one thread a draw was too slow here and was stopped.
 - Release 2.0 (a fresh clone, an empty build folder, `make signoff`, then `signoff run
   signoff/bseg_1ghz.toml --release`) has not been made. Release 1.0's final database has not
   been rebuilt since `flow/synth.tcl`, `flow/cts.tcl` and `flow/eco.tcl` took the grade's
