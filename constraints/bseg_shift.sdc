@@ -23,10 +23,6 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_2048x39 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_2048x39 */fakeregfile_64x64}]
 
-# Shift is on in this mode: every scan flop takes SI and every clock gate
-# passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -37,6 +33,9 @@ set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
 
 # scan: chains 0 to 6 on core_clk, chain 7 on axi_clk
+# scan_en has no case analysis in this mode, so that its switch into and out
+# of shift is timed to every SE pin and clock-gate test enable. With it free,
+# the capture paths through D are timed at the shift clock as well.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 4000 $core_scan_inputs

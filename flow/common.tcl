@@ -53,13 +53,13 @@ proc set_parasitics {} {
 }
 
 # The flow leaves scan_en free, so that shift paths get hold repair at the
-# functional clock; the sign-off modes hold it by case analysis.
+# functional clock. Sign-off holds it at 0 in the functional mode only.
 proc read_constraints {} {
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
-  # scan_en switches only around shift, at 10 ns with a 4 ns budget, which the
-  # shift mode checks. Its setup at the functional clock is no real path and
-  # would take every repair pass.
+  # scan_en switches only around shift, at 10 ns with a 4 ns budget, where the
+  # shift mode times it to every SE pin and clock-gate test enable. Its setup
+  # at the functional clock is no real path and would take every repair pass.
   set_false_path -setup -from [get_ports scan_en]
 }
 
