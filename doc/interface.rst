@@ -175,14 +175,17 @@ whenever some bank's queue might not take the next packet, because the flow of
 a packet is unknown before it is accepted. It is guaranteed to stay high in
 these cases:
 
-* while every bank is offered at most one packet in any two consecutive cycles
-  and no collector request is in progress,
+* from a point at which every queue is empty and no collector request is in
+  progress, while every bank is offered at most one packet in any two
+  consecutive cycles and no collector request is taken,
 * during a run of 2 x ``QUEUE_DEPTH`` packets to one bank at one per cycle that
   starts with all queues empty, even when one collector operation on that bank
   overlaps the run at any offset.
 
 The first case covers traffic spread over the banks, where the block takes one
-packet per cycle.
+packet per cycle. A collector operation can leave four packets of its bank
+queued, and a bank that is offered one packet every two cycles does not drain
+them.
 
 Burst rule
 ----------
@@ -261,15 +264,18 @@ A request carries a flow index in ``col_req_flow`` and is accepted when
 high only outside reset and initialization and while no request is in
 progress. It falls with the request handshake, stays low until the handshake of
 the response's last beat, and returns high within 4 ``core_clk`` cycles after
-it.
+it. The block never depends on ``col_req_valid`` being held.
 
 The response is five beats on ``col_tdata``, with ``col_tlast`` high on the
 fifth. ``col_tdata`` and ``col_tlast`` stay stable while ``col_tvalid`` is high
 and ``col_tready`` is low. Beats need not be consecutive. With ``col_tready``
 held high, the last beat is sent within 64 ``core_clk`` cycles of the request
 handshake. That bound includes up to 16 lane slots of waiting behind a busy
-bank. When the bank has no packet waiting in its queue, the request takes the
-lane's next slot, and the last beat is sent within 36 ``core_clk`` cycles.
+bank. When no packet of the bank is accepted from 2 x ``QUEUE_DEPTH`` + 24
+``core_clk`` cycles before the request handshake to 4 cycles after it, the last
+beat is sent within 36 ``core_clk`` cycles. With back-pressure, both bounds
+grow by the number of cycles in which ``col_tvalid`` is high and
+``col_tready`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +354,9 @@ bank's accepted packets, and that prefix contains every packet of the bank
 accepted before the request handshake. There is one exception: a request
 waits at most 16 lane slots (32 ``core_clk`` cycles) for its bank, and if the
 bank had a packet ready to issue in every one of them, the packets still
-queued at that point are not included. Whether a packet of the same flow
+queued at that point are not included, at most ``QUEUE_DEPTH`` - 10 packets
+accepted before the request handshake (none when ``QUEUE_DEPTH`` is 10 or
+less). Whether a packet of the same flow
 accepted in the same cycle as the request, or later, is included is free.
 
 Histograms
@@ -402,10 +410,12 @@ The register port is AXI4-Lite with 32-bit data and 12-bit byte addresses.
 ``araddr[1:0]`` and ``awaddr[1:0]`` are ignored. One read and one write can be
 outstanding at once, independently. AW and W are taken in either order, and a
 new write is taken only after the B handshake of the previous one, a new read
-only after the R handshake of the previous one. So ``axil_awready`` and
-``axil_wready`` stay low from their own handshake to the B handshake, and
-``axil_arready`` stays low from the AR handshake to the R handshake. Responses are OKAY (0b00)
-except the SLVERR (0b10) cases below.
+only after the R handshake of the previous one. ``axil_awready`` and
+``axil_wready`` are high from the first ``axi_clk`` edge after the previous B
+handshake until their own handshake, and ``axil_arready`` likewise after the
+previous R handshake. After an AXI reset they rise at the fourth ``axi_clk``
+edge after the pin rises. Responses are OKAY (0b00) except the SLVERR (0b10)
+cases below.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +446,8 @@ except the SLVERR (0b10) cases below.
    * - 0x00C
      - CONFIG
      - RO
-     - 0x0000_0110
-     - Bits 7:0 ``QUEUE_DEPTH`` (16). Bits 15:8 REVISION: 1 in release 1.1
+     - 0x0000_0100 + ``QUEUE_DEPTH`` (0x0000_0110 at 16)
+     - Bits 7:0 ``QUEUE_DEPTH``. Bits 15:8 REVISION: 1 in release 1.1
        (size histogram at offset 10), 0 in release 1.0 (offset 6). Other bits
        read 0.
    * - 0x040 + 4c
@@ -453,7 +463,9 @@ except the SLVERR (0b10) cases below.
 
 Unmapped reads return 0 with OKAY. Writes to RO or unmapped addresses are
 ignored with OKAY. ``wstrb`` selects the bytes written in RW registers. A
-write takes effect in the cycle in which its B response is raised. A register
+write takes effect at the ``axi_clk`` edge that raises ``axil_bvalid``.
+Packets accepted at that edge or later, and reads whose AR handshake is at
+that edge or later, see the new value. Earlier ones may see either. A register
 read answers within 8 ``axi_clk`` cycles of the AR handshake, and the B
 response comes within 8 ``axi_clk`` cycles of the later of the AW and W
 handshakes.
@@ -492,7 +504,12 @@ at any edge after the pin falls.
        packets are lost, and a response in progress ends without
        ``col_tlast``. ``md_ready`` and ``col_req_ready`` stay low, and
        STATUS.``core_ready`` reads 0, until initialization ends, at most 300
-       ``core_clk`` cycles after the pin rises. CTRL and thresholds are kept.
+       ``core_clk`` cycles after the pin rises. ``md_ready`` and
+       ``col_req_ready`` rise together when initialization ends. A STATUS read
+       whose AR handshake follows the fall of ``core_rst_n`` returns
+       ``core_ready`` 0, and one whose AR handshake comes two ``core_clk``
+       cycles before ``md_ready`` rises, or later, returns 1. CTRL and
+       thresholds are kept.
    * - ``axi_rst_n``
      - 2 ``axi_clk`` cycles
      - Returns CTRL and thresholds to their reset values while traffic goes
@@ -526,14 +543,17 @@ Requests that meet
      - The read returns the counter's value at some cycle between the AR
        handshake and the R response, with every carry already in flight
        included. Whether an increment in that window is included is free.
-       Successive reads of one counter never decrease.
+       A read includes every burst closed by a packet accepted
+       2 x ``QUEUE_DEPTH`` + 56 or more ``core_clk`` cycles before its AR
+       handshake. Successive reads of one counter never decrease.
    * - A threshold or CTRL write during traffic
-     - Packets accepted after the B response is raised use the new value.
-       Packets accepted earlier may use either value, since they can still be
-       queued.
+     - Packets accepted at the ``axi_clk`` edge that raises ``axil_bvalid``, or
+       later, use the new value. Packets accepted earlier may use either
+       value, since they can still be queued.
    * - A write and a read of one register
-     - A read whose AR handshake follows the cycle in which B is raised
-       returns the new value. An earlier read may return either.
+     - A read whose AR handshake is at the ``axi_clk`` edge that raises
+       ``axil_bvalid``, or later, returns the new value. An earlier read may
+       return either.
    * - A collector request and packets of the same bank
      - The request takes the bank's lane when no packet of the bank is ready,
        or after 16 lane slots, and then holds it for four slots. Packets wait
