@@ -26,7 +26,7 @@ export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
 export PLACE_DENSITY
 export SYNTH_NETLIST SCAN_ODB FLOORPLAN_ODB PDN_ODB GLOBAL_ODB PLACE_ODB CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB
 
-.PHONY: drc_draws signoff_builds global_place ci_grade check_global grade_sources grade_views check_final verify_clock_slew verify_grade formal_grade formal_size_bins eco_sources eco_synth eco_views ci_size_bins verify_size_bins all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal paths clean FORCE
+.PHONY: scan_en_paths drc_draws signoff_builds global_place ci_grade check_global grade_sources grade_views check_final verify_clock_slew verify_grade formal_grade formal_size_bins eco_sources eco_synth eco_views ci_size_bins verify_size_bins all synth scan floorplan pdn place ir cts route eco finish gds views check_floorplan ci ci_checks verify_netlist verify_reset_x verify_scan verify_slvt verify_gds signoff picture formal paths clean FORCE
 all: views
 
 # Each stage depends on a digest of its inputs' content, rewritten only when
@@ -545,6 +545,7 @@ signoff: signoff_builds
 	wait $$grade_checks || status=1; \
 	cat $(GRADE_SIGNOFF_OUT)_checks.log; \
 	wait $$release; wait $$eco; wait $$grade; \
+	$(MAKE) scan_en_paths || status=1; \
 	for log in $(SIGNOFF_OUT).log $(SIGNOFF_OUT)_$(ECO_NAME).log $(GRADE_SIGNOFF_OUT).log; do \
 	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail' $$log; \
 	done; \
@@ -579,6 +580,17 @@ paths: $(FINAL_ODB)
 	  PATH_OUT=$(SIGNOFF_OUT)/paths_$$corner.txt $(OPENROAD) scripts/path_report.tcl \
 	  > $(SIGNOFF_OUT)/paths_$$corner.log 2>&1 || { tail -20 $(SIGNOFF_OUT)/paths_$$corner.log; exit 1; }; \
 	done
+
+# scan_en to every SE pin and clock-gate test enable of both releases, setup
+# at SS and hold at FF in the shift mode, on the sign-off runs' parasitics
+scan_en_paths:
+	@status=0; for design in $(notdir $(BUILD)):$(FINAL_ODB) $(notdir $(BUILD))_$(ECO_NAME):$(ECO_FINAL); do \
+	  out=build/signoff/$${design%%:*}; for corner in SS FF; do \
+	    SCAN_EN_DB=$${design#*:} SCAN_EN_SPEF=$$out/parasitics/$$corner.spef \
+	    SCAN_EN_SDC=$$out/timing/shift/$$corner/effective.sdc SCAN_EN_CORNER=$$corner \
+	    SCAN_EN_OUT=$$out/scan_en_$$corner.txt $(OPENROAD) scripts/scan_en_paths.tcl > $$out/scan_en_$$corner.log 2>&1 || status=1; \
+	    echo "$${design%%:*}: $$(tail -1 $$out/scan_en_$$corner.txt 2>/dev/null || echo "FAIL scan_en $$corner: no report")"; \
+	  done; done; exit $$status
 
 clean:
 	rm -rf $(BUILD)
