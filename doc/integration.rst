@@ -356,7 +356,29 @@ invert its data, and the test patterns must follow the netlist.
 
 ``scan_en`` is high during shift and also enables every clock gate. Both
 clocks shift at 100 MHz (10 ns), so one load of the longest chain takes about
-13.8 us. Both reset pins must be held high during shift and capture, because
+13.8 us. The tester must switch ``scan_en`` within 4 ns after a shift-clock
+edge, and no earlier than that edge, since the ``shift`` mode times it to
+every SE pin and clock-gate test enable with a 4 ns input budget and an input
+delay of 0 for hold. ``make scan_en_paths`` reads these paths on sign-off's
+parasitics and constraints, and in run T2 it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``scan_en`` to 10,080 SE pins and 80 clock-gate test enables
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack at SS (ps)
+     - +2,570.6
+     - +2,568.0
+   * - Hold slack at FF (ps)
+     - +31.2
+     - +31.4
+
+The ``scan_en`` tree is a buffer chain, 21 cells deep on its slowest path with
+3.3 ns of insertion delay at SS, so a faster shift clock would need a balanced
+tree. Both reset pins must be held high during shift and capture, because
 the reset synchronizers are not on a chain. ``scan_out`` has a meaning only in
 the ``shift`` mode. Each chain ends on a flop that reset clears and that holds
 while the block is idle, so ``scan_out`` is known after reset (the four-state
@@ -421,7 +443,8 @@ The Liberty models leave out these arcs:
   the synchronizers resolve a late release.
 * Every arc of ``scan_en``, which the ``func`` mode holds low, and the whole
   ``shift`` mode. Test timing is checked with the netlist, the SPEF and
-  ``bseg_shift.sdc``.
+  ``bseg_shift.sdc``, which leaves ``scan_en`` free, so its switch is timed as
+  well.
 * The unread inputs ``axil_araddr[1:0]``, ``axil_awaddr[1:0]`` and
   ``md_data[63:59]``, and the constant outputs ``axil_bresp[1:0]`` and
   ``col_tdata[127:99]``, which have no timing path.

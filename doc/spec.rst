@@ -388,8 +388,12 @@ synchronizers is a scan flop (ASAP7 SDFH, which has only a QN output, so the
 chains invert). There are eight chains. Chains 0 to 6 are on ``core_clk`` and
 chain 7 is on ``axi_clk``. They are stitched by placement after global
 placement, with lengths balanced within a clock domain. ``scan_en`` drives the
-test enable of every ``clock_gate``. The scan ports stand in the RTL with
-``scan_out`` tied low, and the flow connects the chains. Each chain ends on a
+test enable of every ``clock_gate``. The ``func`` mode holds ``scan_en`` at 0.
+The ``shift`` mode leaves it free, so its switch is timed at the 10 ns shift
+clock with a 4 ns input budget to every SE pin and clock-gate test enable
+(setup at SS, hold at FF), and so are the capture paths through D. The scan
+ports stand in the RTL with ``scan_out`` tied low, and the flow connects the
+chains. Each chain ends on a
 flop whose synchronous reset takes priority over a clock enable, so it holds
 its reset value while the block is idle, and no chain ends on a synchronizer
 stage. ``scan_out`` is defined only in the ``shift`` mode. In functional mode
