@@ -361,3 +361,12 @@ folder, one file per run.
      - 0
      - 0
      - 48,107 placed cells
+   * - T2
+     - both releases rebuilt byte for byte from an empty folder and judged with ``scan_en`` free in ``shift``: both pass; ``scan_en`` setup +2,570.6 / +2,568.0 (SS), hold +31.2 / +31.4 (FF)
+     - 16
+     - +10.5 (1.0), +10.1 (1.1)
+     - 0
+     - +5.8 (FF, 1.0), +6.1 (FF, 1.1)
+     - 0
+     - 0
+     - 7,700 and 7,702

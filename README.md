@@ -35,15 +35,19 @@ THREADS=8 RECORD=--record` in a fresh clone of commit `86843a4` with an empty bu
 which built release 1.0 and the ECO and judged both, then `signoff run
 signoff/bseg_size_bins.toml --release`. Timing, power and clock figures come from run X2
 (record `runs/x2_signoff_rules.rst`, commit `e6385f2`), which judged the same databases again
-with sign-off extracting on the flow's seven-layer rules. Timing rests on the abstract SRAM models, so slack into
-and out of the macros is an estimate, and so is the macro power.
+with sign-off extracting on the flow's seven-layer rules. The `shift` mode's figures come
+from run T2 (record `runs/t2_scan_en_timing.rst`): both releases rebuilt byte for byte from an
+empty build folder at commit `72f3434`, judged again by sign-off with `scan_en` free in the
+`shift` mode, and `make scan_en_paths` at commit `a749c43`. Timing rests on the abstract SRAM
+models, so slack into and out of the macros is an estimate, and so is the macro power.
 
 | target | required | measured (run F12, release 1.1) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 groups passed, release 1.0 beside it with 27) and in the release run (29 passed) |
-| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +10.1 ps (`func`), +5,509.5 ps (`core_clk` in `shift`, 10 ns), run X2 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 groups passed, release 1.0 beside it with 27) and in the release run (29 passed); again in run T2 (29 passed, release 1.0 28) |
+| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +10.1 ps (`func`, run X2), +2,568.0 ps (`core_clk` in `shift`, 10 ns, run T2) |
 | hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.1 ps at FF, +14.0 ps at TT, +20.2 ps at SS (run X2) |
-| clock skew, port skew, clock slew | sign-off bars | 73.3 ps at the registers, 28.6 ps at the port registers, 40.3 ps (run X2) |
+| `scan_en` to every SE pin and clock-gate test enable, `shift` mode | 4 ns input budget at 10 ns, setup at SS and hold at FF | 10,080 SE pins and 80 gate enables timed; setup +2,568.0 ps at SS, hold +31.4 ps at FF (run T2) |
+| clock skew, port skew, clock slew | sign-off bars | 73.3 ps at the registers, 28.6 ps at the port registers in `func` (run X2), 36.8 ps in `shift` (run T2), 40.3 ps |
 | sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run of the patched design) |
 | placed cells | about 50,000 (limit 100,000) | 49,783 (no fill, decap or tap) |
 | utilization | 53% at the outline | 52.99% of the core from the scan netlist, as release 1.0 |
@@ -94,7 +98,9 @@ empty build folder gave SIGNOFF PASS for release 1.0 and for the ECO of release 
 every own check passing, and the release run of `signoff/bseg_size_bins.toml` passed.
 `signoff/pending` is empty. Release 1.0 (commit `2d37df7`, runs F10 and F11) stays signed off,
 and its final database is rebuilt byte for byte. Both releases pass again with sign-off
-extracting on the seven-layer rules (run X2). The 1 GHz grade is not signed off: its run A3
+extracting on the seven-layer rules (run X2), and again with `scan_en` timed in the `shift`
+mode, on both final databases rebuilt byte for byte from an empty build folder at commit
+`72f3434` (run T2). The 1 GHz grade is not signed off: its run A3
 has SIGNOFF PASS from the command but fails the own clock-slew check at SS, its DRC draws and
 release run have not been made, and
 `make signoff`, which now judges the grade beside the releases, has not been run since it
@@ -102,6 +108,12 @@ took the grade in.**
 
 Closed:
 
+- `scan_en` timing (run T2). The `shift` mode no longer holds `scan_en` by case analysis,
+  so sign-off times its switch at the 10 ns shift clock with its 4 ns input budget to all
+  10,080 SE pins and 80 clock-gate test enables, setup at SS and hold at FF, and the capture
+  paths through D too. Both releases pass sign-off again on unchanged databases, and `make
+  scan_en_paths`, which `make signoff` runs, shows every sink timed, with at least +2,568.0 ps
+  of setup and +31.2 ps of hold.
 - The 1 GHz grade's sign-off: run A3 has SIGNOFF PASS from `signoff/bseg_1ghz.toml`
   (slack, clocks with port skew within 50 ps, electrical, function, equivalence, layout and
   decks) at 1.000 ns, with the logic mapped to LVT, a tree with compact sink
@@ -151,6 +163,13 @@ Closed:
 
 Open:
 
+- The `scan_en` tree is a buffer chain, 21 cells deep on its slowest path, with 3.3 ns of
+  insertion delay at SS, since the flow's setup false path on `scan_en` gives the
+  placement-stage repair no target. It meets the 10 ns shift clock with 2.57 ns to spare; a
+  faster shift clock would need a balanced tree (run T2).
+- The 1 GHz grade's shift constraints no longer hold `scan_en` either, but the grade has not
+  been rebuilt or judged since, so its run A3 figures and rows in `runs/signoff.csv` predate
+  that change (run T2).
 - The 1 GHz grade's clock-slew check fails at SS on run A3: the `core_clk` port net runs from
   the pin on the south edge to two root buffers up to 130 um away, and their inputs see 160.1
   and 151.0 ps from the port's BUFx4 driver, over the 150 ps limit of the grade's constraints.
@@ -195,14 +214,15 @@ Release 1.0 is commit `2d37df7` (run F10, record `runs/f10_release.rst`): `make 
 THREADS=8 RECORD=--record` in a fresh clone with an empty build folder, then `signoff run
 signoff/bseg.toml --release`, both passing (QUEUE_DEPTH 16). Run F11 repeated both at commit
 `1b1094c`, with `make formal` among the own checks, and rebuilt the same databases byte for
-byte. Its figures, which the ECO of release 1.1 starts from:
+byte, as did run T2 at `72f3434`. Its figures, which the ECO of release 1.1 starts from:
 
 | target | required | measured (run F10 at `2d37df7`, the same in F11 at `1b1094c`) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (27 groups passed) and in the release run (28 passed), in F10 and again in F11 |
-| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +10.5 ps (`func`), +5,509.5 ps (`shift`, 10 ns), run X2 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (27 groups passed) and in the release run (28 passed), in F10 and again in F11; 28 passed in run T2 |
+| core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +10.5 ps (`func`, run X2), +2,570.6 ps (`core_clk` in `shift`, 10 ns, run T2) |
 | hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +5.8 ps at FF, +14.1 ps at TT, +20.2 ps at SS (run X2) |
-| clock skew, port skew, clock slew | sign-off bars | 73.2 ps at the registers, 28.7 ps at the port registers, 40.3 ps (run X2) |
+| `scan_en` to every SE pin and clock-gate test enable, `shift` mode | 4 ns input budget at 10 ns, setup at SS and hold at FF | 10,080 SE pins and 80 gate enables timed; setup +2,570.6 ps at SS, hold +31.2 ps at FF (run T2) |
+| clock skew, port skew, clock slew | sign-off bars | 73.2 ps at the registers, 28.7 ps at the port registers in `func` (run X2), 36.8 ps in `shift` (run T2), 40.3 ps |
 | sustained throughput | 1,000 packets per 1,000 cycles | 1,000 (bench, workload run) |
 | placed cells | about 50,000 (limit 100,000) | 49,749 (no fill, decap or tap) |
 | utilization | 53% at the outline | 52.99% of the core from the scan netlist; 55.5% final |
@@ -249,7 +269,8 @@ flow through global placement. Then `signoff run --early` judges both placed dat
 the grade's floorplan check holds its outline, keep-out, pins and M7 straps to release 1.0's
 placed database. It took 21 minutes 30 seconds here through `.ci/run` with an empty `HOME`
 and `THREADS=4` at commit `1d49e30`, beside an eight-thread flow run, and 14 minutes 56 seconds
-at commit `42abba6` beside a three-thread sign-off run. CI leaves to `make
+at commit `42abba6` beside a three-thread sign-off run. At commit `72f3434` it passed in 20
+minutes 55 seconds with `THREADS=2 CI_JOBS=2`, beside an eight-thread flow run. CI leaves to `make
 signoff` the grade's clock tree, routing, sign-off and own checks, and everything after
 placement of both releases.
 
@@ -257,7 +278,8 @@ placement of both releases.
 1.0, the ECO of release 1.1 and the 1 GHz grade (the releases and the grade side by side), runs
 the whole sign-off of the three configurations side by side and the project's own checks on
 every final database (floorplan and scan targets, four-state reset check and scan shift
-simulation on the final netlist, SLVT share, GDS layer audit, `make formal`, and for the grade
+simulation on the final netlist, SLVT share, GDS layer audit, `make formal`, `scan_en` paths
+in the `shift` mode on both releases, and for the grade
 also the clock slew at every clock-tree pin and the histogram proofs on its RTL), and fails on
 anything short of SIGNOFF PASS. The grade alone may end SIGNOFF OPEN, and only while its setup
 row is the only row of `signoff/pending`. `make signoff RECORD=--record` also
@@ -277,7 +299,9 @@ with the settings of `grades/1ghz/config.mk`, and `make drc_draws` runs twelve f
 draws on the grade's final database side by side and lists the windows that their union
 leaves unchecked. After `make signoff`,
 `make paths` writes the worst path of each class and the worst slack of each port group at SS
-and FF on the sign-off run's parasitics and constraints (`build/signoff/flow/paths_*.txt`).
+and FF on the sign-off run's parasitics and constraints (`build/signoff/flow/paths_*.txt`), and
+`make scan_en_paths` times `scan_en` to every SE pin and clock-gate test enable of both releases
+in the `shift` mode, setup at SS and hold at FF (`build/signoff/*/scan_en_*.txt`).
 
 Hand-off views of release 1.1 (`make eco_views`) are in `build/flow/size_bins/views/`, and those
 of release 1.0 (`make views`) in `build/flow/views/`, each with `bseg.gds`, `bseg.odb`, `bseg.v`
@@ -298,7 +322,7 @@ integration notes describe them and what they leave out. The stack-trimming scri
 | `formal/` | SymbiYosys proof benches |
 | `constraints/` | SDC for the `func` and `shift` modes, of the releases and of the grade |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
-| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, clock slew, path report, GDS layers, DRC window union, layout picture, integration tables |
+| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, clock slew, path report, `scan_en` paths, GDS layers, DRC window union, layout picture, integration tables |
 | `eco/size_bins/` | the ECO of release 1.1: RTL and bench patches, the patched design's description, cone, patch, route, corner repair and report scripts |
 | `grades/1ghz/` | the 1 GHz grade: its settings and design description |
 | `signoff/` | sign-off configurations of release 1.0, of the ECO and of the grade, locked limits, pending list |
