@@ -41,11 +41,10 @@ Rebuild
 -------
 
 The comment change in ``flow/common.tcl`` is an input of every OpenROAD
-stage, so we
-rebuilt both releases from an empty build folder at commit ``72f3434`` on a
-new machine, with ``make -j 2 views eco_views THREADS=8`` (about 1 h 40 min). The
-final databases are the same, byte for byte, as those of runs F11, F12 and
-X2:
+stage, so we rebuilt both releases from an empty build folder at commit
+``72f3434`` on a new machine, with ``make -j 2 views eco_views THREADS=8``
+(about 1 h 40 min). The final databases are the same, byte for byte, as those
+of runs F11, F12 and X2:
 
 .. code-block:: text
 
