@@ -269,8 +269,8 @@ flow through global placement. Then `signoff run --early` judges both placed dat
 the grade's floorplan check holds its outline, keep-out, pins and M7 straps to release 1.0's
 placed database. It took 21 minutes 30 seconds here through `.ci/run` with an empty `HOME`
 and `THREADS=4` at commit `1d49e30`, beside an eight-thread flow run, and 14 minutes 56 seconds
-at commit `42abba6` beside a three-thread sign-off run. At commit `72f3434` it passed in 20
-minutes 55 seconds with `THREADS=2 CI_JOBS=2`, beside an eight-thread flow run. CI leaves to `make
+at commit `42abba6` beside a three-thread sign-off run. At commit `f2ccfab` it passed in 16
+minutes 14 seconds with `THREADS=4` and nothing else running. CI leaves to `make
 signoff` the grade's clock tree, routing, sign-off and own checks, and everything after
 placement of both releases.
 
