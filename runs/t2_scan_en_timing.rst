@@ -33,9 +33,9 @@ failed, as it should:
 
    FAIL scan_en FF hold: 10080 SE pins of scan flops, 80 clock-gate test enables, 0 other, 10160 untimed, no path
 
-Its first version missed 10,127 of the sinks, because odb names carry
-escaped brackets and the timer's names do not. It now compares names
-without the escapes.
+Its first version missed 10,127 of the sinks, because the database and the
+timer escape brackets in names differently. It now compares names without
+the escapes.
 
 Rebuild
 -------
