@@ -40,11 +40,15 @@ $(BUILD)/$(1)/inputs.sha256: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# An OpenROAD stage fails on a constraint that matches nothing.
-# $(call openroad_stage,SCRIPT,LOG)
+# An OpenROAD stage fails on a constraint that matches nothing. A stage's
+# own checkpoints and settings go on its command line (ENV) and never in a
+# target-specific export, because make passes such a variable on to every
+# prerequisite that it builds for the target, the stages of another release
+# among them.
+# $(call openroad_stage,SCRIPT,LOG,ENV)
 define openroad_stage
 	@mkdir -p $(@D)
-	OUT_DIR=$(CURDIR)/$(@D) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	OUT_DIR=$(CURDIR)/$(@D) $(3) $(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 	@if grep -E '\[WARNING STA-03(49|5[0-9]|6[0-9])\]' $(2); then echo "$(2): a constraint matches nothing"; exit 1; fi
 endef
 
@@ -133,14 +137,15 @@ CTS_ODB := $(BUILD)/cts/$(DESIGN_NAME).odb
 # mean at SS (run A1). Built on A1's placement, these options put them 31 ps
 # after it and the whole tree's skew fell from 121 to 65 ps.
 CTS_SETTINGS :=
+CTS_ENV :=
 ifneq ($(GRADE),)
 GRADE_CTS_ARGS := -sink_clustering_max_diameter 30 -distance_between_buffers 50
-$(CTS_ODB): export CTS_EXTRA_ARGS := $(GRADE_CTS_ARGS)
+CTS_ENV := CTS_EXTRA_ARGS='$(GRADE_CTS_ARGS)'
 CTS_SETTINGS := CTS_EXTRA_ARGS=$(GRADE_CTS_ARGS)
 endif
 $(eval $(call digest,cts,flow/cts.tcl $(COMMON) $(PLACE_ODB),$(CTS_SETTINGS),$(PLACE_ODB)))
 $(CTS_ODB): $(BUILD)/cts/inputs.sha256
-	$(call openroad_stage,flow/cts.tcl,$(@D)/cts.log)
+	$(call openroad_stage,flow/cts.tcl,$(@D)/cts.log,$(CTS_ENV))
 cts: $(CTS_ODB)
 
 # routing on M1 to M7, antennas
@@ -157,15 +162,16 @@ route: $(ROUTE_ODB)
 ECO_ODB := $(BUILD)/eco/$(DESIGN_NAME).odb
 ifneq ($(GRADE),)
 GRADE_HOLD_CORNER := FF
-$(ECO_ODB): export ECO_HOLD_CORNER := $(GRADE_HOLD_CORNER)
+ECO_ENV := ECO_HOLD_CORNER=$(GRADE_HOLD_CORNER)
 ECO_SETTINGS := MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_HOLD_CORNER=$(GRADE_HOLD_CORNER)
 else
+ECO_ENV :=
 ECO_SETTINGS := MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 endif
 $(eval $(call digest,eco,flow/extract.tcl flow/eco.tcl $(COMMON) $(ROUTE_ODB),$(ECO_SETTINGS),$(ROUTE_ODB)))
 $(ECO_ODB): $(BUILD)/eco/inputs.sha256
 	$(call openroad_stage,flow/extract.tcl,$(@D)/extract.log)
-	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log)
+	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log,$(ECO_ENV))
 	@cat $(@D)/eco.txt
 eco: $(ECO_ODB)
 
@@ -186,14 +192,13 @@ $(SWAP_ODB): $(BUILD)/swap/inputs.sha256
 	@if grep -E '\[WARNING STA-03(49|5[0-9]|6[0-9])\]' $(@D)/vt_swap.log; then echo "$(@D)/vt_swap.log: a constraint matches nothing"; exit 1; fi
 	@cat $(@D)/vt_swap.txt
 FINISH_START := $(SWAP_ODB)
-$(BUILD)/final/$(DESIGN_NAME).odb: export ECO_ODB := $(SWAP_ODB)
 endif
 
 # fill, final database and hand-off views
 FINAL_ODB := $(BUILD)/final/$(DESIGN_NAME).odb
 $(eval $(call digest,final,flow/finish.tcl scripts/grid_tracks.tcl scripts/clock_report.tcl $(COMMON) $(FINISH_START),,$(FINISH_START)))
 $(FINAL_ODB): $(BUILD)/final/inputs.sha256
-	$(call openroad_stage,flow/finish.tcl,$(@D)/finish.log)
+	$(call openroad_stage,flow/finish.tcl,$(@D)/finish.log,ECO_ODB=$(FINISH_START))
 finish: $(FINAL_ODB)
 
 # GDS with the seven-metal layer map
@@ -272,14 +277,10 @@ CELL_LEFS := $(foreach vt,$(SYNTH_VT) $(REPAIR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(v
 ECO_PATCH := $(ECO_BUILD)/patch/$(DESIGN_NAME).odb
 $(eval $(call digest,$(ECO_NAME)/patch,eco/$(ECO_NAME)/patch.tcl eco/$(ECO_NAME)/def_routing.py $(COMMON) $(ECO_CONES) $(ECO_START),,$(ECO_CONES) $(ECO_START)))
 ECO_CLEAR_FILL := $(ECO_BUILD)/patch/clear_fill.txt
-$(ECO_PATCH): export START_ODB = $(ECO_START)
-$(ECO_PATCH): export CLEAR_FILL := $(ECO_CLEAR_FILL)
-$(ECO_PATCH): export ECO_CONES := $(ECO_CONES)
-$(ECO_PATCH): export ECO_NAME := $(ECO_NAME)
 $(ECO_PATCH): $(ECO_BUILD)/patch/inputs.sha256
 	python3 eco/$(ECO_NAME)/def_routing.py clear --def $(BUILD)/final/$(DESIGN_NAME).def --lef $(TECH_VIEWS) \
 	  --cell-lef $(CELL_LEFS) --out $(ECO_CLEAR_FILL)
-	$(call openroad_stage,eco/$(ECO_NAME)/patch.tcl,$(@D)/patch.log)
+	$(call openroad_stage,eco/$(ECO_NAME)/patch.tcl,$(@D)/patch.log,START_ODB=$(ECO_START) CLEAR_FILL=$(ECO_CLEAR_FILL) ECO_CONES=$(ECO_CONES) ECO_NAME=$(ECO_NAME))
 	@grep '^patch:' $(@D)/patch.log
 
 # Only the nets whose pins changed are routed. A scratch session reads the
@@ -291,11 +292,10 @@ $(ECO_PATCH): $(ECO_BUILD)/patch/inputs.sha256
 ECO_ROUTE_ITERATIONS := 16
 ECO_ROUTED_DEF := $(ECO_BUILD)/route/$(DESIGN_NAME).def
 $(eval $(call digest,$(ECO_NAME)/route,eco/$(ECO_NAME)/route.tcl eco/$(ECO_NAME)/def_routing.py flow/common.tcl $(ECO_PATCH),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS),$(ECO_PATCH)))
-$(ECO_ROUTED_DEF): export ROUTE_ITERATIONS := $(ECO_ROUTE_ITERATIONS)
 $(ECO_ROUTED_DEF): $(ECO_BUILD)/route/inputs.sha256
 	python3 eco/$(ECO_NAME)/def_routing.py hold --def $(ECO_BUILD)/patch/$(DESIGN_NAME).def \
 	  --nets $(ECO_BUILD)/patch/routed_nets.txt --lef $(TECH_VIEWS) --out $(@D)/held.def
-	OUT_DIR=$(CURDIR)/$(@D) HELD_DEF=$(CURDIR)/$(@D)/held.def $(OPENROAD) eco/$(ECO_NAME)/route.tcl > $(@D)/route.log 2>&1 \
+	OUT_DIR=$(CURDIR)/$(@D) HELD_DEF=$(CURDIR)/$(@D)/held.def ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) eco/$(ECO_NAME)/route.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
 	python3 eco/$(ECO_NAME)/def_routing.py splice --def $(ECO_BUILD)/patch/$(DESIGN_NAME).def \
 	  --routed $(@D)/routed.def --out $@
@@ -316,16 +316,14 @@ $(ECO_REPAIRED_DEF): $(ECO_BUILD)/corners/inputs.sha256
 # the ECO database from the repaired DEF
 ECO_ODB_SIZE_BINS := $(ECO_BUILD)/eco/$(DESIGN_NAME).odb
 $(eval $(call digest,$(ECO_NAME)/eco,eco/$(ECO_NAME)/load.tcl $(COMMON) $(ECO_REPAIRED_DEF),,$(ECO_REPAIRED_DEF)))
-$(ECO_ODB_SIZE_BINS): export ROUTED_DEF := $(ECO_REPAIRED_DEF)
 $(ECO_ODB_SIZE_BINS): $(ECO_BUILD)/eco/inputs.sha256
-	$(call openroad_stage,eco/$(ECO_NAME)/load.tcl,$(@D)/load.log)
+	$(call openroad_stage,eco/$(ECO_NAME)/load.tcl,$(@D)/load.log,ROUTED_DEF=$(ECO_REPAIRED_DEF))
 
 # fill, final database, GDS and hand-off views of the ECO design
 ECO_FINAL := $(ECO_BUILD)/final/$(DESIGN_NAME).odb
 $(eval $(call digest,$(ECO_NAME)/final,flow/finish.tcl eco/$(ECO_NAME)/report.tcl scripts/grid_tracks.tcl scripts/clock_report.tcl $(COMMON) $(ECO_ODB_SIZE_BINS),,$(ECO_ODB_SIZE_BINS)))
-$(ECO_FINAL): export ECO_ODB := $(ECO_ODB_SIZE_BINS)
 $(ECO_FINAL): $(ECO_BUILD)/final/inputs.sha256
-	$(call openroad_stage,flow/finish.tcl,$(@D)/finish.log)
+	$(call openroad_stage,flow/finish.tcl,$(@D)/finish.log,ECO_ODB=$(ECO_ODB_SIZE_BINS))
 	REPORT_ODB=$(FINAL_ODB) REPORT_OUT=$(CURDIR)/$(@D)/before $(OPENROAD) eco/$(ECO_NAME)/report.tcl > $(@D)/report_before.log 2>&1 \
 	  || { tail -20 $(@D)/report_before.log; exit 1; }
 	REPORT_ODB=$(CURDIR)/$@ REPORT_OUT=$(CURDIR)/$(@D)/after $(OPENROAD) eco/$(ECO_NAME)/report.tcl > $(@D)/report_after.log 2>&1 \
@@ -374,6 +372,8 @@ ci_checks:
 	signoff run signoff/bseg.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 	python3 scripts/reset_x_check.py
 	python3 scripts/reset_x_check.py --self-test
+	python3 scripts/stage_checkpoints.py
+	python3 scripts/stage_checkpoints.py --self-test
 
 # the patched design of the ECO: lock, design and bench
 ci_size_bins: $(ECO_SOURCES)
