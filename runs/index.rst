@@ -370,3 +370,12 @@ folder, one file per run.
      - 0
      - 0
      - 7,700 and 7,702
+   * - B1
+     - ``make eco_views`` alone from an empty folder after the checkpoint fix: both final databases byte for byte as run T2, both pass sign-off again
+     - 16
+     - +10.5 (1.0), +10.1 (1.1)
+     - 0
+     - +5.8 (FF, 1.0), +6.1 (FF, 1.1)
+     - 0
+     - 0
+     - 7,700 and 7,702

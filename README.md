@@ -38,12 +38,15 @@ signoff/bseg_size_bins.toml --release`. Timing, power and clock figures come fro
 with sign-off extracting on the flow's seven-layer rules. The `shift` mode's figures come
 from run T2 (record `runs/t2_scan_en_timing.rst`): both releases rebuilt byte for byte from an
 empty build folder at commit `72f3434`, judged again by sign-off with `scan_en` free in the
-`shift` mode, and `make scan_en_paths` at commit `a749c43`. Timing rests on the abstract SRAM
+`shift` mode, and `make scan_en_paths` at commit `a749c43`. Run B1 (record
+`runs/b1_eco_views_checkpoints.rst`) rebuilt both final databases byte for byte again with
+`make eco_views` alone from an empty build folder at commit `bef7748`, and sign-off and
+`make scan_en_paths` gave the same figures. Timing rests on the abstract SRAM
 models, so slack into and out of the macros is an estimate, and so is the macro power.
 
 | target | required | measured (run F12, release 1.1) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 groups passed, release 1.0 beside it with 27) and in the release run (29 passed); again in run T2 (29 passed, release 1.0 28) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 groups passed, release 1.0 beside it with 27) and in the release run (29 passed); again in runs T2 and B1 (29 passed, release 1.0 28) |
 | core clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0, every mode | +10.1 ps (`func`, run X2), +2,568.0 ps (`core_clk` in `shift`, 10 ns, run T2) |
 | hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +6.1 ps at FF, +14.0 ps at TT, +20.2 ps at SS (run X2) |
 | `scan_en` to every SE pin and clock-gate test enable, `shift` mode | 4 ns input budget at 10 ns, setup at SS and hold at FF | 10,080 SE pins and 80 gate enables timed; setup +2,568.0 ps at SS, hold +31.4 ps at FF (run T2) |
@@ -100,7 +103,8 @@ every own check passing, and the release run of `signoff/bseg_size_bins.toml` pa
 and its final database is rebuilt byte for byte. Both releases pass again with sign-off
 extracting on the seven-layer rules (run X2), and again with `scan_en` timed in the `shift`
 mode, on both final databases rebuilt byte for byte from an empty build folder at commit
-`72f3434` (run T2). The 1 GHz grade is not signed off: its run A3
+`72f3434` (run T2), and again on both rebuilt by `make eco_views` alone at commit `bef7748`
+(run B1). The 1 GHz grade is not signed off: its run A3
 has SIGNOFF PASS from the command but fails the own clock-slew check at SS, its DRC draws and
 release run have not been made, and
 `make signoff`, which now judges the grade beside the releases, has not been run since it
@@ -108,6 +112,10 @@ took the grade in.**
 
 Closed:
 
+- `make eco_views` alone builds release 1.0's final database from release 1.0's own
+  checkpoint, and CI checks from dry runs which checkpoint each finish stage loads. `make -j 2
+  eco_views` from an empty build folder rebuilt both final databases byte for byte, and both
+  pass sign-off again (run B1).
 - `scan_en` timing (run T2). The `shift` mode no longer holds `scan_en` by case analysis,
   so sign-off times its switch at the 10 ns shift clock with its 4 ns input budget to all
   10,080 SE pins and 80 clock-gate test enables, setup at SS and hold at FF, and the capture
@@ -180,10 +188,7 @@ Open:
   windows, more than independent draws would, so the 90% union planned needs many more draws
   (run A3). `make drc_draws` at one thread a draw was too slow here and was stopped.
 - Release 2.0 (a fresh clone, an empty build folder, `make signoff`, then `signoff run
-  signoff/bseg_1ghz.toml --release`) has not been made. Release 1.0's final database has not
-  been rebuilt since `flow/synth.tcl`, `flow/cts.tcl` and `flow/eco.tcl` took the grade's
-  settings, which leave the release's commands as they were; release 1.0's netlist from the
-  changed synthesis script is byte for byte the same.
+  signoff/bseg_1ghz.toml --release`) has not been made.
 - The grade's run A3 was built in `build/1ghz_a2`, not in `build/1ghz`, and not from an empty
   folder. Its ECO round reports its reference move with a wrong sign in the wording ("-9.9 ps
   earlier" means 9.9 ps later).
@@ -261,8 +266,11 @@ Test command (what CI runs):
 
     make ci
 
-This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants` and the
-four-state reset check with its self-test, and `signoff run signoff/bseg_size_bins.toml --only
+This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants`, the
+four-state reset check with its self-test, `scripts/stage_checkpoints.py` with its self-test
+(which reads from dry runs of make on an empty build folder the checkpoint that each finish
+stage and the ECO's patch and load stages name, and fails on a target-specific variable in the
+Makefile), and `signoff run signoff/bseg_size_bins.toml --only
 lock,design,bench` on the patched design of release 1.1, beside release 1.0's flow from
 synthesis through placement with the floorplan and scan target check and the 1 GHz grade's
 flow through global placement. Then `signoff run --early` judges both placed databases, and
@@ -270,7 +278,8 @@ the grade's floorplan check holds its outline, keep-out, pins and M7 straps to r
 placed database. It took 21 minutes 30 seconds here through `.ci/run` with an empty `HOME`
 and `THREADS=4` at commit `1d49e30`, beside an eight-thread flow run, and 14 minutes 56 seconds
 at commit `42abba6` beside a three-thread sign-off run. At commit `f2ccfab` it passed in 16
-minutes 14 seconds with `THREADS=4` and nothing else running. CI leaves to `make
+minutes 14 seconds with `THREADS=4` and nothing else running, and at commit `bef7748` in 19 minutes
+57 seconds with `THREADS=2 CI_JOBS=2` beside an eight-thread flow run. CI leaves to `make
 signoff` the grade's clock tree, routing, sign-off and own checks, and everything after
 placement of both releases.
 
@@ -287,9 +296,9 @@ renews `runs/signoff.csv`. The stages of release 1.0 are `synth`, `scan`, `floor
 `place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, each with its database under
 `build/flow/`. The ECO's stages (sources, synthesis, cones, patch, route, corners, database,
 finish, GDS and views, `make eco_views`) follow under `build/flow/size_bins/`, from release 1.0's final
-database and the patches in `eco/size_bins/`. A stage is redone when the content of its inputs
-changes. `THREADS` (default 8) pins the thread
-count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
+database and the patches in `eco/size_bins/`, and `make eco_views` alone builds release 1.0's
+database too. Each stage gets its checkpoints and settings on its own command line. A stage is
+redone when the content of its inputs changes. `THREADS` (default 8) pins the thread count, which is part of every stage's inputs, and `BUILD` names the build folder. Make `build/`
 a link to a scratch folder before the first run if the checkout is small. `make formal` runs
 the SymbiYosys proofs of the histogram and collector properties, their false twins and the two
 tasks with mutant 0's flush order, 39 minutes with `-j 4` beside other work (run M9), and `make
@@ -322,7 +331,7 @@ integration notes describe them and what they leave out. The stack-trimming scri
 | `formal/` | SymbiYosys proof benches |
 | `constraints/` | SDC for the `func` and `shift` modes, of the releases and of the grade |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
-| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, clock slew, path report, `scan_en` paths, GDS layers, DRC window union, layout picture, integration tables |
+| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, clock slew, path report, `scan_en` paths, stage checkpoints, GDS layers, DRC window union, layout picture, integration tables |
 | `eco/size_bins/` | the ECO of release 1.1: RTL and bench patches, the patched design's description, cone, patch, route, corner repair and report scripts |
 | `grades/1ghz/` | the 1 GHz grade: its settings and design description |
 | `signoff/` | sign-off configurations of release 1.0, of the ECO and of the grade, locked limits, pending list |
