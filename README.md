@@ -270,7 +270,7 @@ This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutan
 four-state reset check with its self-test, `scripts/stage_checkpoints.py` with its self-test
 (which reads from dry runs of make on an empty build folder the checkpoint that each finish
 stage and the ECO's patch and load stages name, and fails on a target-specific variable in the
-Makefile), and `signoff run signoff/bseg_size_bins.toml --only
+Makefile that is not private), and `signoff run signoff/bseg_size_bins.toml --only
 lock,design,bench` on the patched design of release 1.1, beside release 1.0's flow from
 synthesis through placement with the floorplan and scan target check and the 1 GHz grade's
 flow through global placement. Then `signoff run --early` judges both placed databases, and
