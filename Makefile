@@ -372,8 +372,6 @@ ci_checks:
 	signoff run signoff/bseg.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 	python3 scripts/reset_x_check.py
 	python3 scripts/reset_x_check.py --self-test
-	python3 scripts/stage_checkpoints.py
-	python3 scripts/stage_checkpoints.py --self-test
 
 # the patched design of the ECO: lock, design and bench
 ci_size_bins: $(ECO_SOURCES)

@@ -35,8 +35,8 @@ that stage's tools alone. The Makefile now sets no target-specific variable.
 The values are the strings that each stage saw before when reached through
 ``make views``, so the databases were expected to come out unchanged.
 
-``scripts/stage_checkpoints.py`` runs in ``make ci``. It fails on a
-target-specific variable that is not private, and it reads from dry runs of
+At ``bef7748``, ``scripts/stage_checkpoints.py`` ran in ``make ci``. It
+failed on a target-specific variable that is not private, and it read from dry runs of
 make on an empty build folder which checkpoint each finish stage, the ECO's
 patch stage and the ECO's load stage name on their command lines, for ``make
 eco_views``, for both final databases named as goals, for ``make

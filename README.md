@@ -113,7 +113,7 @@ took the grade in.**
 Closed:
 
 - `make eco_views` alone builds release 1.0's final database from release 1.0's own
-  checkpoint, and CI checks from dry runs which checkpoint each finish stage loads. `make -j 2
+  checkpoint. `make -j 2
   eco_views` from an empty build folder rebuilt both final databases byte for byte, and both
   pass sign-off again (run B1).
 - `scan_en` timing (run T2). The `shift` mode no longer holds `scan_en` by case analysis,
@@ -267,10 +267,7 @@ Test command (what CI runs):
     make ci
 
 This runs `signoff run signoff/bseg.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset check with its self-test, `scripts/stage_checkpoints.py` with its self-test
-(which reads from dry runs of make on an empty build folder the checkpoint that each finish
-stage and the ECO's patch and load stages name, and fails on a target-specific variable in the
-Makefile that is not private), and `signoff run signoff/bseg_size_bins.toml --only
+four-state reset check with its self-test, and `signoff run signoff/bseg_size_bins.toml --only
 lock,design,bench` on the patched design of release 1.1, beside release 1.0's flow from
 synthesis through placement with the floorplan and scan target check and the 1 GHz grade's
 flow through global placement. Then `signoff run --early` judges both placed databases, and
@@ -331,7 +328,7 @@ integration notes describe them and what they leave out. The stack-trimming scri
 | `formal/` | SymbiYosys proof benches |
 | `constraints/` | SDC for the `func` and `shift` modes, of the releases and of the grade |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
-| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, clock slew, path report, `scan_en` paths, stage checkpoints, GDS layers, DRC window union, layout picture, integration tables |
+| `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, clock slew, path report, `scan_en` paths, GDS layers, DRC window union, layout picture, integration tables |
 | `eco/size_bins/` | the ECO of release 1.1: RTL and bench patches, the patched design's description, cone, patch, route, corner repair and report scripts |
 | `grades/1ghz/` | the 1 GHz grade: its settings and design description |
 | `signoff/` | sign-off configurations of release 1.0, of the ECO and of the grade, locked limits, pending list |
