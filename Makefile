@@ -143,6 +143,10 @@ GRADE_CTS_ARGS := -sink_clustering_max_diameter 30 -distance_between_buffers 50
 CTS_ENV := CTS_EXTRA_ARGS='$(GRADE_CTS_ARGS)'
 CTS_SETTINGS := CTS_EXTRA_ARGS=$(GRADE_CTS_ARGS)
 endif
+ifneq ($(CLOCK_ROOT_BUFFER),)
+CTS_ENV += CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER)
+CTS_SETTINGS += CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER)
+endif
 $(eval $(call digest,cts,flow/cts.tcl $(COMMON) $(PLACE_ODB),$(CTS_SETTINGS),$(PLACE_ODB)))
 $(CTS_ODB): $(BUILD)/cts/inputs.sha256
 	$(call openroad_stage,flow/cts.tcl,$(@D)/cts.log,$(CTS_ENV))

@@ -28,6 +28,30 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# core_clk pin buffer
+# A grade can buffer the core_clk pin once the tree is built
+# (CLOCK_ROOT_BUFFER). The tree builder places the two root buffers near the
+# middle of their sinks, up to 130 um from the pin, and the chip's BUFx4 (the
+# constraints' driving cell) would drive that whole wire. Inserted before the
+# tree, the buffer kept the tree builder from moving the clock gates next to
+# their registers, and bank 1's gates then drove 40 um to their trees.
+if {[info exists ::env(CLOCK_ROOT_BUFFER)]} {
+  set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2}]
+  set inserted [insert_buffer -net core_clk -buffer_cell $::env(CLOCK_ROOT_BUFFER) -buffer_name core_clock_root \
+    -location [list $root_x $root_y]]
+  # insert_buffer appends a number to the name
+  set root_buffer [$block findInst [get_full_name $inserted]]
+  $root_buffer rename core_clock_root
+  # The long net keeps the root's double spacing.
+  set port_net [$block findNet core_clk]
+  set root_net [[$root_buffer findITerm Y] getNet]
+  $root_net setSigType CLOCK
+  $root_net setNonDefaultRule [$port_net getNonDefaultRule]
+  estimate_parasitics -placement
+}
+
 # rising clock arrival at a pin, latest of all corners
 proc pin_arrival {pin_name} {
   # Path iterators read arrivals as they stand, so bring timing up to date.

@@ -19,7 +19,12 @@ CLOCK_PERIOD_PS = 1000
 SYNTH_MAP_VT = L
 export SYNTH_MAP_VT
 
-# clock tree: BUFx4 taps drove the histogram macros' two clock pins with
+# clock tree: a buffer at the core_clk pin once the tree is built, since the
+# port's BUFx4 gave the root buffers 160 ps edges at SS over 130 um of wire
+# (run A3)
+CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+
+# BUFx4 taps drove the histogram macros' two clock pins with
 # 163 ps edges at SS (run A1), over the 150 ps clock-path limit
 MACRO_TAP_BUFFER = BUFx8_ASAP7_75t_L
 export MACRO_TAP_BUFFER
