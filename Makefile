@@ -172,7 +172,7 @@ else
 ECO_ENV :=
 ECO_SETTINGS := MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 endif
-$(eval $(call digest,eco,flow/extract.tcl flow/eco.tcl $(COMMON) $(ROUTE_ODB),$(ECO_SETTINGS),$(ROUTE_ODB)))
+$(eval $(call digest,eco,flow/extract.tcl flow/eco.tcl flow/port_reference.tcl $(COMMON) $(ROUTE_ODB),$(ECO_SETTINGS),$(ROUTE_ODB)))
 $(ECO_ODB): $(BUILD)/eco/inputs.sha256
 	$(call openroad_stage,flow/extract.tcl,$(@D)/extract.log)
 	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log,$(ECO_ENV))
@@ -186,7 +186,7 @@ FINISH_START := $(ECO_ODB)
 ifneq ($(GRADE),)
 SWAP_ODB := $(BUILD)/swap/$(DESIGN_NAME).odb
 SWAP_START := $(ECO_ODB)
-$(eval $(call digest,swap,flow/extract.tcl flow/vt_swap.tcl $(COMMON) $(ECO_ODB),,$(ECO_ODB)))
+$(eval $(call digest,swap,flow/extract.tcl flow/vt_swap.tcl flow/port_reference.tcl $(COMMON) $(ECO_ODB),,$(ECO_ODB)))
 $(SWAP_ODB): $(BUILD)/swap/inputs.sha256
 	@mkdir -p $(@D)
 	ROUTE_ODB=$(SWAP_START) OUT_DIR=$(CURDIR)/$(@D) $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 \

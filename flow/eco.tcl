@@ -8,52 +8,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 read_spef $::env(OUT_DIR)/routed.spef
 
-# Sign-off times each corner in a session of its own, where the port budgets
-# count from the register nearest that corner's clock mean. Here, with SS and
-# FF loaded, they count from the register nearest the mean at both, which
-# the grade's tree put 44 ps after the FF mean (run A1). A round can take the
-# minimum input delays from sign-off's register at one corner instead
-# (ECO_HOLD_CORNER), keeping the same reference pin and moving the value.
+# Sign-off's FF session counts the port budgets from another register than
+# this session, which the grade's tree put 44 ps after the FF mean (run A1).
+# A round can take the minimum input delays from sign-off's register at one
+# corner instead (ECO_HOLD_CORNER).
 if {[info exists ::env(ECO_HOLD_CORNER)]} {
-  set hold_corner $::env(ECO_HOLD_CORNER)
-  proc nearest_register {clock corner} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    set ranked {}
-    dict for {pin corners} $pins {
-      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {![dict exists $rising $name $corner]} continue
-      lappend ranked [list [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}] \
-        [sta::get_full_name $pin] $pin]
-    }
-    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-  }
-  proc arrival_at {pin clock corner} {
-    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock $corner]]
-  }
-  # Arrivals are read as they stand, so bring timing up to date on the new
-  # parasitics first.
-  sta::worst_slack_cmd max
-  write_sdc $::env(OUT_DIR)/constraints_before.sdc
-  set handle [open $::env(OUT_DIR)/constraints_before.sdc]
-  set constraints [split [read $handle] \n]
-  close $handle
-  set moved 0
-  foreach line $constraints {
-    if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
-        $line -> value clock reference port]} continue
-    if {![info exists offset($clock)]} {
-      set offset($clock) [expr {[arrival_at [get_pins $reference] $clock $hold_corner]
-        - [arrival_at [nearest_register $clock $hold_corner] $clock $hold_corner]}]
-      puts [format "minimum input delays on %s: %.1f ps earlier, from %s at %s" $clock $offset($clock) \
-        [get_full_name [nearest_register $clock $hold_corner]] $hold_corner]
-    }
-    set_input_delay [expr {$value - $offset($clock)}] -clock [get_clocks $clock] -min -add_delay \
-      -reference_pin [get_pins $reference] [get_ports $port]
-    incr moved
-  }
-  if {!$moved} {
-    error "no minimum input delay with a reference pin found to move"
-  }
+  source $::env(FLOW_DIR)/port_reference.tcl
+  move_input_delays $::env(ECO_HOLD_CORNER) min $::env(OUT_DIR)/constraints_before.sdc
 }
 
 # The routed database passes on as it is unless a round below replaces it.

@@ -7,11 +7,17 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $::env(OUT_DIR)/routed.spef
 
+# Sign-off's SS session counts the port budgets from another register and
+# read the col_tready paths 10.9 ps (run A3) and 15.8 ps (run A4) worse than
+# this session, so the maximum input delays come from sign-off's register at
+# SS. Output paths read better in sign-off by the same shift and keep theirs.
+source $::env(FLOW_DIR)/port_reference.tcl
+move_input_delays SS max $::env(OUT_DIR)/constraints_before.sdc
+
 set db [ord::get_db]
 set block [ord::get_db_block]
-# Sign-off's SS session counts the port budgets from its own register and
-# read the col_tready paths 10.9 ps worse than this session (run A3), so the
-# swaps go on to 15 ps.
+# The swaps go on to 15 ps, which covered the whole difference from sign-off
+# in run A3.
 set setup_margin 15.0
 # Sign-off counts port budgets from another register than this session does,
 # by up to 10 ps for hold at FF (run A3), so a swap keeps that much hold on
