@@ -320,8 +320,8 @@ in the plan. The grade keeps release 1.1's RTL, so no RTL change was reviewed.
      - The plan carries every class at its own loss and treats the
        reset-gated outputs as a class (specification, Timing budget at
        1 GHz).
-     - The grade's placed, routed and signed-off path reports (runs A1
-       and A3)
+     - The grade's placed, routed and signed-off path reports (runs A1,
+       A3 and A4)
    * - G2
      - If three attempts miss 1 GHz, the setup row stands in
        ``signoff/pending``, so the grade's release run fails by
@@ -343,7 +343,7 @@ in the plan. The grade keeps release 1.1's RTL, so no RTL change was reviewed.
        is cured by changing the RTL back. The bench also fixes the
        histogram macros' word layout (``high_word``).
      - The locked bench, coverage and mutants in the grade's sign-off on its
-       RTL, which is release 1.1's unchanged (runs A1 and A3)
+       RTL, which is release 1.1's unchanged (runs A1, A3 and A4)
    * - G4
      - The M7 straps are the block's VDD and VSS pins (12 a rail at a
        21.6 um pitch), so a free grid would change the abstract LEF's
@@ -353,12 +353,13 @@ in the plan. The grade keeps release 1.1's RTL, so no RTL change was reviewed.
        change below M7 only.
      - The floorplan check against release 1.1's final database (outline,
        keep-out, pins, M7 straps), and the LEF diff of the integration
-       notes, which names VDD and VSS (run A3)
+       notes, which names VDD and VSS (runs A3 and A4)
    * - G5
      - Each DRC draw checks 104 of 520 windows, so two more draws leave
        about 41% of a new layout unchecked.
      - Minor
      - Further draws with other seeds until their union covers at least
        90% of the windows; the union is recorded and the rest listed.
-     - ``make drc_draws`` on the grade's final database; four draws so far
-       cover 39.8% (run A3)
+     - ``make drc_draws`` on the grade's final database; four draws
+       covered 39.8% of run A3's database, and run A4's has sign-off's
+       default draw only (20%)

@@ -517,8 +517,8 @@ keep-out and pins, so it drops into release 1.1's place on the chip. ``make
 GRADE=1ghz views`` writes its views into ``build/1ghz/views/`` with the same
 files as above, and ``bseg_func.sdc`` and ``bseg_shift.sdc`` carry its
 periods and its 150 ps clock-path slew limit. The figures below come from
-run A3 in the dev build, whose database the grade's release run is still to
-rebuild.
+run A4, except the port slack table, which comes from run A3's models and was
+not redone. The grade's release run is still to rebuild the database.
 
 .. code-block:: text
 
@@ -529,6 +529,9 @@ The M7 straps are the block's ``VDD`` and ``VSS`` pins, 12 a rail at a
 21.6 um pitch, so the chip's grid lands on the grade exactly as on release
 1.1. The same comparison fails on a copy of the grade's LEF with one ``VSS``
 strap 0.1 um wider.
+
+The ``core_clk`` pin drives one BUFx16f just inside the pin (run A4), so the
+grade's SS model gives the pin 2.5 fF, where release 1.1's gives 24.5 fF.
 
 The Liberty models of the grade time its ports at 1 GHz. Their worst slack
 against the port budgets, which keep the release's values in ps, with the
@@ -564,7 +567,7 @@ that the period falls, because the grade's logic is LVT.
 
 At 1 GHz the macro power estimates of the specification scale by 10/9 (4.45,
 3.34 and 2.23 mW), and the sustained workload takes 90.6 mW at TT. Fed along every M7 strap as for the releases, the grade's
-static drop in sign-off is 1.86% on VDD and 1.82% on VSS (run A3), within the
+static drop in sign-off is 1.86% on VDD and 1.82% on VSS (run A4), within the
 3% of each rail, and the chip's share of the budget shrinks by the same
 0.2 points against release 1.1.
 

@@ -1151,6 +1151,13 @@ of one core cycle (1,000 ps). Every exception keeps the release's reason.
        registers were then clocked 56 ps after the mean at SS in sign-off,
        over the 50 ps port-skew bar, and BUFx4 taps gave the histogram
        macros' two clock pins 163 ps edges (run A1).
+   * - clock pin
+     - a BUFx16f at the ``core_clk`` pin, inserted once the tree is built
+     - The tree builder places the two root buffers near the middle of their
+       sinks, up to 130 um from the pin, and the chip's BUFx4 gave their
+       inputs 160 ps edges at SS over that wire (run A3). Inserted before the
+       tree, the buffer kept the tree builder from moving the clock gates
+       next to their registers (run A4).
    * - ECO round
      - minimum input delays from sign-off's FF reference register
      - The two-corner session counts the port budgets from the register
@@ -1158,11 +1165,14 @@ of one core cycle (1,000 ps). Every exception keeps the release's reason.
        after the FF mean. Hold on ``col_tready`` then read +16.4 ps in the
        flow and -22.8 ps in sign-off (run A1).
    * - flavor swap
-     - cells on failing paths to a faster flavor of the same footprint
+     - cells on failing paths to a faster flavor of the same footprint,
+       maximum input delays from sign-off's SS reference register
      - The full round routed everything again and put RVT delay cells on
        the ``col_tready`` fanout 35 ps over at SS (run A3). A swap changes
        no wire, keeps 10 ps of hold on the cell's paths and goes on to
-       15 ps of setup, since sign-off read those port paths 10.9 ps worse.
+       15 ps of setup. Sign-off read those port paths 10.9 ps (run A3) and
+       15.8 ps (run A4) worse than the two-corner session, which counts the
+       budgets from another register.
 
 The grade's constraints also limit every clock-tree pin to 150 ps of slew,
 15% of the cycle, and ``make signoff`` measures it at each corner and mode.
@@ -1176,9 +1186,12 @@ buffer or inverter at all, so the grade's mapping list puts the buffer file
 last. ABC's own delay estimate fell from 1,157 ps to 917 ps, for 42,869 cells
 against 41,635.
 
-In run A3 the grade needed no RTL change. Sign-off passed at 1.000 ns with
-+4.7 ps of setup at SS, on ``col_tready`` to the collector's skid registers,
-the class that the plan gave the least room, and +7.2 ps of hold at FF. The
-lane compute cycle, which the plan put 100 ps short on the release's
-implementation, has +15.7 ps in LVT. The clock-slew limit is not yet
-met at the root of the tree (160.1 ps at SS in run A3).
+In runs A3 and A4 the grade needed no RTL change. In run A4 sign-off passed
+at 1.000 ns with +16.6 ps of setup at SS, on ``col_tready`` to the
+collector's skid registers, the class that the plan gave the least room, and
++7.4 ps of hold at FF. The lane compute cycle, which the plan put 100 ps
+short on the release's implementation, had +15.7 ps in LVT in run A3, and its
+worst path into ``result_state`` has +24.4 ps in run A4. With the
+pin buffer the two root buffers' inputs see 129.8 and 101.7 ps at SS, where
+run A3's saw 160.1 and 151.0 ps, and every clock-tree pin is within the
+150 ps limit at every corner and mode.

@@ -379,3 +379,12 @@ folder, one file per run.
      - 0
      - 0
      - 7,700 and 7,702
+   * - A4
+     - 1 GHz grade with a BUFx16f at the ``core_clk`` pin after the tree and the swap's input delays from sign-off's SS register: sign-off passes, the own clock-slew check passes at every corner (129.8 ps at SS); both releases byte for byte
+     - 16
+     - +16.6
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 48,153 placed cells

@@ -14,19 +14,19 @@ bseg,synth_cells,41416
 bseg,timed_endpoints,52684
 bseg,wire_length_um,387946
 bseg_1ghz,bench_packets_per_kilocycle,1000
-bseg_1ghz,cell_area_um2,7607.54
+bseg_1ghz,cell_area_um2,7612.01
 bseg_1ghz,core_area_um2,50078
 bseg_1ghz,die_area_um2,51057.9
 bseg_1ghz,excepted_endpoints,16
-bseg_1ghz,exceptions,6
-bseg_1ghz,hold_slack_ns,0.007171
+bseg_1ghz,exceptions,5
+bseg_1ghz,hold_slack_ns,0.007422
 bseg_1ghz,max_delays_ns,1
 bseg_1ghz,period_ns,1
-bseg_1ghz,power_mw,90.5749
-bseg_1ghz,setup_slack_ns,0.004688
+bseg_1ghz,power_mw,90.5862
+bseg_1ghz,setup_slack_ns,0.016588
 bseg_1ghz,synth_cells,42858
-bseg_1ghz,timed_endpoints,42524
-bseg_1ghz,wire_length_um,382549
+bseg_1ghz,timed_endpoints,52684
+bseg_1ghz,wire_length_um,382566
 bseg_size_bins,bench_packets_per_kilocycle,1000
 bseg_size_bins,cell_area_um2,7702.18
 bseg_size_bins,core_area_um2,50078

@@ -18,8 +18,8 @@ and `make` still rebuilds its database.
 A 1 GHz grade of release 1.1 is in progress: release 1.1's RTL and bench unchanged, on release
 1.0's outline, keep-out and pins, built by the same scripts with its own settings
 (`grades/1ghz/`, specification, 1 GHz grade). It is not signed off and not released. Its best
-database (run A3, dev build) has SIGNOFF PASS from `signoff/bseg_1ghz.toml` at 1.000 ns, and
-one own check, the clock slew at the tree's root, fails on it (see below).
+database (run A4) has SIGNOFF PASS from `signoff/bseg_1ghz.toml` at 1.000 ns, and its own
+checks pass on it, the clock slew at every clock-tree pin included (see below).
 
 ![Floorplan of the final database](doc/bseg_layout.png)
 
@@ -72,27 +72,28 @@ models, so slack into and out of the macros is an estimate, and so is the macro 
 | ECO: nets rerouted | at most 1,000 (about 2% of the nets) | 246 |
 | histogram pending-carry count | never wraps | proved for all 192 bins on the patched RTL (`make formal_size_bins`, run M10) and on release 1.0's (`make formal`, runs M8 and F12) |
 
-## 1 GHz grade, run A3 (not signed off)
+## 1 GHz grade, run A4 (not signed off)
 
-Figures from `signoff run signoff/bseg_1ghz.toml -D build=build/1ghz_a2 --record` on run A3's
-final database in the dev build (record `runs/a3_grade_tree.rst`), built from the files of
-commit `9f073d5`, not from an empty build folder. The grade's release run (release 2.0) has not been made.
+Figures from `signoff run signoff/bseg_1ghz.toml -D build=build/1ghz -j 8 --record` and `make
+GRADE=1ghz -k -j 3 verify_grade THREADS=8` on run A4's final database (record
+`runs/a4_grade_root_buffer.rst`), built in a new build folder with the files of commit
+`7d9f4a3`. The grade's release run (release 2.0) has not been made.
 
-| target | required | measured (run A3) |
+| target | required | measured (run A4) |
 |---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 groups passed), with `--record` |
-| core clock, setup at SS | 1.000 ns, slack >= 0, every mode | +4.7 ps (`func`, `col_tready` to the collector's skid registers), +5,497.1 ps (`shift`) |
-| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +7.2 ps at FF, +12.1 ps at TT, +12.2 ps at SS |
-| clock skew, port skew, clock slew (sign-off bars) | port registers within 50 ps of the mean | 87.7 ps at the registers, 41.4 ps at the port registers, 44.0 ps at the register clock pins |
-| clock slew, every clock-tree pin | at most 150 ps at every corner and mode (the grade's SDC) | fails at SS: 160.1 ps at the root buffer's input, 151.0 ps at the second root's; TT 133.9 ps, FF 127.7 ps |
+| core clock, setup at SS | 1.000 ns, slack >= 0, every mode | +16.6 ps (`func`, `col_tready` to the collector's skid registers), +3,186.8 ps (`shift`, `scan_en` to the SE pins) |
+| hold, SS/TT/FF | slack >= 0 with 8 ps uncertainty | +7.4 ps at FF, +13.7 ps at TT, +13.4 ps at SS |
+| clock skew, port skew, clock slew (sign-off bars) | port registers within 50 ps of the mean | 81.2 ps at the registers, 34.0 ps at the port registers in `func` (47.2 ps in `shift`, bar 500 ps), 44.4 ps at the register clock pins |
+| clock slew, every clock-tree pin | at most 150 ps at every corner and mode (the grade's SDC) | 129.8 ps at SS, 127.2 ps at TT, 127.1 ps at FF, in both modes, at the register tree's root buffer |
 | outline, keep-out, pins, M7 straps | release 1.1's | equal (floorplan check against release 1.1's final database; abstract LEF the same) |
 | utilization | reported | 53.23% of the core from the grade's scan netlist (release 1.1: 53.05%, release 1.0: 52.99%) |
-| SLVT share | at most 32% of cells | 134 of 48,107 (0.3%) |
+| SLVT share | at most 32% of cells | 132 of 48,153 (0.3%) |
 | grid tracks, final database | at most 30% of M6 and M7 each | M6 14.1%, M7 6.3% (release 1.0's grid) |
 | scan, four-state reset, GDS layers | as the releases | 8 chains (5 x 1,383, 2 x 1,382, 401) shift; 4,040 reset checks pass; no shapes on M8, M9 or their vias |
 | function | release 1.1's bench, locked | every bench run passes on RTL and netlists; 1,000 packets per 1,000 cycles; coverage 100% lines, 98.6% branches; mutants 28 of 30, 20 of 20 |
 | static IR drop per rail | at most 3% | VDD 1.86%, VSS 1.82% (workload power 90.6 mW at TT) |
-| placed cells, routing, DRC, LVS | as the releases | 48,107 (limit 100,000); 0 router violations; 0 DRC beyond stock in the default draw of 104 of 520 windows; 0 opens, 0 shorts |
+| placed cells, routing, DRC, LVS | as the releases | 48,153 (limit 100,000); 0 router violations; 0 DRC beyond stock in the default draw of 104 of 520 windows; 0 opens, 0 shorts |
 
 ## What is closed and what is open
 
@@ -104,9 +105,10 @@ and its final database is rebuilt byte for byte. Both releases pass again with s
 extracting on the seven-layer rules (run X2), and again with `scan_en` timed in the `shift`
 mode, on both final databases rebuilt byte for byte from an empty build folder at commit
 `72f3434` (run T2), and again on both rebuilt by `make eco_views` alone at commit `bef7748`
-(run B1). The 1 GHz grade is not signed off: its run A3
-has SIGNOFF PASS from the command but fails the own clock-slew check at SS, its DRC draws and
-release run have not been made, and
+(run B1). At commit `7d9f4a3`, after the grade's changes to the shared tree and ECO scripts,
+both final databases came out byte for byte once more, so those results stand (run A4). The
+1 GHz grade is not signed off: its run A4 has SIGNOFF PASS from the command and
+passes its own checks, but its DRC draws and release run have not been made, and
 `make signoff`, which now judges the grade beside the releases, has not been run since it
 took the grade in.**
 
@@ -122,15 +124,24 @@ Closed:
   paths through D too. Both releases pass sign-off again on unchanged databases, and `make
   scan_en_paths`, which `make signoff` runs, shows every sink timed, with at least +2,568.0 ps
   of setup and +31.2 ps of hold.
-- The 1 GHz grade's sign-off: run A3 has SIGNOFF PASS from `signoff/bseg_1ghz.toml`
+- The 1 GHz grade's clock slew at SS, `bseg_1ghz:electrical:slew/func/SS` and
+  `bseg_1ghz:electrical:slew/shift/SS` (run A4). In run A3 the chip's BUFx4 drove the
+  `core_clk` port net 130 um to the two root buffers, whose inputs saw 160.1 and 151.0 ps,
+  over the grade's 150 ps limit. A BUFx16f now sits at the pin, inserted once the tree is
+  built, and the own check reads at most 129.8 ps at SS, 127.2 ps at TT and 127.1 ps at FF
+  over all 12,256 clock-tree pins in both modes.
+- The 1 GHz grade's sign-off: run A4 has SIGNOFF PASS from `signoff/bseg_1ghz.toml`
   (slack, clocks with port skew within 50 ps, electrical, function, equivalence, layout and
-  decks) at 1.000 ns, with the logic mapped to LVT, a tree with compact sink
-  clusters, an ECO round that counts minimum input delays from sign-off's FF reference, and a
-  flavor swap of 7 cells on the routed database (runs A1 and A3). No RTL change was needed.
-- The grade's own checks that pass on run A3: floorplan and scan targets with the outline,
+  decks) at 1.000 ns, with the logic mapped to LVT, a tree with compact sink clusters and a
+  buffer at the clock pin, an ECO round that counts minimum input delays from sign-off's FF
+  reference, and a flavor swap of 13 cells that counts maximum input delays from sign-off's
+  SS reference (runs A1, A3 and A4). It was judged with the current `shift` constraints,
+  which time `scan_en`. No RTL change was needed.
+- The grade's own checks that pass on run A4: floorplan and scan targets with the outline,
   keep-out, pins and M7 straps held to release 1.1's, four-state reset, scan shift through all
-  8 chains, SLVT share, GDS layer audit, and the histogram proofs on its RTL (87 proved, 8
-  false twins fail, `make GRADE=1ghz formal_grade`, 29 minutes at `-j 5`).
+  8 chains, SLVT share, GDS layer audit and clock slew. The histogram proofs on its RTL (87
+  proved, 8 false twins fail, `make GRADE=1ghz formal_grade`, 29 minutes at `-j 5`) ran in run
+  A3 on the same RTL and were not run again.
 - The size-histogram ECO (runs E1, E2 and F12). The patched RTL is resynthesized by release
   1.0's script, the fan-in cones of the seven changed registers are copied into release 1.0's
   final database (92 cells added, reusing 22 equal cells already there), 58 dead gates are
@@ -175,23 +186,22 @@ Open:
   insertion delay at SS, since the flow's setup false path on `scan_en` gives the
   placement-stage repair no target. It meets the 10 ns shift clock with 2.57 ns to spare; a
   faster shift clock would need a balanced tree (run T2).
-- The 1 GHz grade's shift constraints no longer hold `scan_en` either, but the grade has not
-  been rebuilt or judged since, so its run A3 figures and rows in `runs/signoff.csv` predate
-  that change (run T2).
-- The 1 GHz grade's clock-slew check fails at SS on run A3: the `core_clk` port net runs from
-  the pin on the south edge to two root buffers up to 130 um away, and their inputs see 160.1
-  and 151.0 ps from the port's BUFx4 driver, over the 150 ps limit of the grade's constraints.
-  A buffer at the pin, as `axi_clk` already has, is the planned fix; it needs the tree and
-  routing again.
-- The grade's layout is shown clean by the DRC deck on 207 of its 520 windows only (39.8%):
-  sign-off's default draw and seeds 2, 3 and 4 all pass, but any two draws share 45 to 56
-  windows, more than independent draws would, so the 90% union planned needs many more draws
-  (run A3). `make drc_draws` at one thread a draw was too slow here and was stopped.
+- The grade's run A4 layout is shown clean by the DRC deck on the 104 windows of sign-off's
+  default draw only (20% of 520); no further draw was run on it. On run A3's database,
+  sign-off's default draw and seeds 2, 3 and 4 all passed and covered 207 windows (39.8%), but
+  any two draws shared 45 to 56 windows, more than independent draws would, so the 90% union
+  planned needs many more draws (run A3). `make drc_draws` at one thread a draw was too slow
+  here and was stopped.
+- In the grade, the `axi_clk` delay loop reads each stage before legalization moves the
+  buffers apart, and in run A4 sign-off puts the `axi_clk` registers' mean arrival 29.6 ps
+  after `core_clk`'s at SS and 14.2 ps before it at FF, where the loop aims at 10 ps. The
+  paths between the clocks pass sign-off with the flow's hold repair (run A4).
 - Release 2.0 (a fresh clone, an empty build folder, `make signoff`, then `signoff run
   signoff/bseg_1ghz.toml --release`) has not been made.
-- The grade's run A3 was built in `build/1ghz_a2`, not in `build/1ghz`, and not from an empty
-  folder. Its ECO round reports its reference move with a wrong sign in the wording ("-9.9 ps
-  earlier" means 9.9 ps later).
+- The grade's run A4 was built in `build/1ghz`, which started empty, but its stages were
+  redone as the scripts changed during the run, so no single `make` has built it from an
+  empty folder. The reference moves of its ECO round and flavor swap are reported with a wrong
+  sign in the wording ("-16.0 ps earlier" means 16.0 ps later, `flow/port_reference.tcl`).
 - The grade's ECO-round and tree settings (`GRADE_HOLD_CORNER`, `GRADE_CTS_ARGS`) stand in
   the Makefile's grade block and not in `grades/1ghz/config.mk`.
 - Mutant 0 of the second draw still survives. Its flush order breaks the pending-carry bound
@@ -328,7 +338,7 @@ integration notes describe them and what they leave out. The stack-trimming scri
 | `tests/` | the project's own check benches |
 | `formal/` | SymbiYosys proof benches |
 | `constraints/` | SDC for the `func` and `shift` modes, of the releases and of the grade |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the stack-trimming script |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, their shared procedures, and the stack-trimming script |
 | `scripts/` | own checks and reports: floorplan and scan targets, four-state reset, scan shift, SLVT share, grid tracks, clock report, clock slew, path report, `scan_en` paths, GDS layers, DRC window union, layout picture, integration tables |
 | `eco/size_bins/` | the ECO of release 1.1: RTL and bench patches, the patched design's description, cone, patch, route, corner repair and report scripts |
 | `grades/1ghz/` | the 1 GHz grade: its settings and design description |
