@@ -287,7 +287,8 @@ and `THREADS=4` at commit `1d49e30`, beside an eight-thread flow run, and 14 min
 at commit `42abba6` beside a three-thread sign-off run. At commit `f2ccfab` it passed in 16
 minutes 14 seconds with `THREADS=4` and nothing else running, and at commit `bef7748` in 19 minutes
 57 seconds with `THREADS=2 CI_JOBS=2` beside an eight-thread flow run. At commit `77d71af`
-it passed in 21 minutes 24 seconds with `THREADS=4` and nothing else running. CI leaves to `make
+it passed in 21 minutes 24 seconds with `THREADS=4` and nothing else running, and at commit
+`7d9f4a3` in 15 minutes 0 seconds, the same way. CI leaves to `make
 signoff` the grade's clock tree, routing, sign-off and own checks, and everything after
 placement of both releases.
 
